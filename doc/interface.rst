@@ -1,0 +1,452 @@
+Contrail-PSS interface
+======================
+
+Contrail-PSS sits between the four lookup pipes of one 400 GbE port and its egress. It forwards downlink packets,
+parks the packets of a session whose tunnel is being switched, sends the GTP-U end marker on the old tunnel once
+every pipe has delivered its barrier, and then releases the parked packets in order. This note gives what is seen
+at the ports and registers, fully enough to verify the block from it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``axil_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, ``clk`` divided by two, rising edges aligned with ``clk``
+   * - ``axil_rst_n``
+     - in
+     - 1
+     - async
+     - AXI4-Lite reset, active low
+   * - ``s_axis<n>_tdata``
+     - in
+     - 128
+     - ``clk``
+     - ingress pipe n (n = 0 to 3), byte 0 in bits [7:0]
+   * - ``s_axis<n>_tkeep``
+     - in
+     - 16
+     - ``clk``
+     - byte enables, contiguous from bit 0
+   * - ``s_axis<n>_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a packet
+   * - ``s_axis<n>_tuser``
+     - in
+     - 25
+     - ``clk``
+     - {barrier, version[7:0], far[15:0]}, valid on the first beat
+   * - ``s_axis<n>_tvalid``, ``s_axis<n>_tready``
+     - in, out
+     - 1
+     - ``clk``
+     - handshake
+   * - ``m_axis_tdata``
+     - out
+     - 512
+     - ``clk``
+     - egress, byte 0 in bits [7:0]
+   * - ``m_axis_tkeep``
+     - out
+     - 64
+     - ``clk``
+     - byte enables, contiguous from bit 0
+   * - ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - out, out, in
+     - 1
+     - ``clk``
+     - last beat, handshake
+   * - ``s_axil_aw*``, ``_w*``, ``_b*``, ``_ar*``, ``_r*``
+     -
+     -
+     - ``axil_clk``
+     - AXI4-Lite slave, 12-bit address, 32-bit data, no ``prot``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     -
+     - scan chains
+
+Packets
+-------
+
+An ingress packet is a sequence of 128-bit beats ending with ``tlast``. Every beat but the last has all 16 bytes
+valid, and the last has ``tkeep`` contiguous from bit 0. A packet is 1 to 4,096 bytes long. ``tuser`` is read on the
+first beat only: bit 24 marks a barrier, bits [23:16] carry the rule version and bits [15:0] the FAR index. A barrier
+is a single beat with ``tlast`` set. It carries the FAR and the new version of a handover, and its data bytes are
+ignored.
+
+On the egress, four ingress beats make one 512-bit beat: ingress beat k of a word is placed in bits
+[128k+127:128k]. A packet of B bytes leaves in ceil(B/64) beats with ``m_axis_tkeep`` all ones except on the last
+beat, which has B mod 64 ones (64 when B is a multiple of 64). The block never interleaves packets on the egress.
+``m_axis_tvalid`` can fall inside a packet that is cut through (see below), and ``m_axis_tdata`` is only meaningful
+while ``m_axis_tvalid`` is high. The egress follows AXI4-Stream: once ``m_axis_tvalid`` is high it stays high with
+the same beat until ``m_axis_tready`` is seen high.
+
+Handover
+--------
+
+Software prepares a handover by creating a context: the FAR, its old and new rule version, the IP version of the old
+tunnel, the old TEID and a template of the old tunnel's outer headers. The create answers OKAY once the end marker has
+been built and the context matches the FAR. Only then may the lookup stage stamp the new version and inject the
+barriers, one into every pipe. A context holds one of these states, readable in ``CTX_STATUS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Meaning
+   * - 0
+     - IDLE
+     - free, can be created
+   * - 1
+     - BUILDING
+     - create accepted, end marker being built
+   * - 2
+     - WAITING
+     - matching its FAR, waiting for barriers, timeout running
+   * - 3
+     - DUE
+     - every barrier in, or timed out, end marker due
+   * - 4
+     - RELEASING
+     - end marker sent, parked packets being released
+   * - 5
+     - GUARD
+     - closed, guard interval running
+
+A context matches its FAR in WAITING, DUE and RELEASING. A packet at the head of a pipe is handled as follows.
+
+#. A packet whose FAR matches no context, or that carries the context's old version, is forwarded. A packet with a
+   version that is neither old nor new is forwarded and counted in ``UNKNOWN_VERSION``.
+#. A new-version packet whose context is WAITING or DUE is parked in the hold buffer and counted in ``PARKED``. In
+   RELEASING it waits at the head of its pipe until the context has released every parked packet and closed, and is
+   then forwarded. So once the end marker has left no new packet joins the queue, and the queue drains.
+#. A barrier whose FAR matches a WAITING context and whose version equals the context's new version sets the
+   context's bit for that pipe. Any other barrier is dropped and counted in ``STRAY_BARRIERS``, among them a late
+   barrier of an earlier handover of the same FAR. A barrier never takes an egress beat.
+#. When all four bits are set the context becomes DUE. A WAITING context whose timeout expires becomes DUE too, with
+   its timed-out flag set, and is counted in ``TIMEOUTS``.
+#. A DUE context's end marker is sent, counted in ``MARKERS``, and the context becomes RELEASING. Its parked packets
+   then leave, one whole packet at a time, counted in ``RELEASED``. When none is left the context enters GUARD and
+   stops matching. After the guard interval it becomes IDLE.
+#. A packet that finds the hold buffer full while being parked is dropped whole and counted in ``DROPPED``.
+
+The order seen on the egress is therefore, for each FAR under handover: every old-version packet delivered before
+the barriers, then the end marker, then the parked new-version packets in the order they arrived on each pipe, then
+the later new-version packets. Packets of one FAR on one pipe never overtake each other. Between pipes, and between
+sessions, the order is free.
+
+Where several sources are ready at a packet boundary the egress takes the end marker first, then a parked packet
+being released (round-robin over releasing contexts), then a pipe packet (round-robin over pipes). End markers made
+due by barriers go ahead of those made due by timeouts. A pipe packet is normally sent once all of it has arrived.
+When nothing else is waiting, or when a pipe's buffer is full, the oldest incomplete packet is cut through: it is
+started before its last beat has arrived and ``m_axis_tvalid`` can fall inside it. While an end marker is due the
+egress starts only complete packets and cuts nothing through.
+
+End marker
+----------
+
+The end marker is a one-beat GTP-U packet on the old tunnel, built from the 64-byte template when the context is
+created. The template holds the outer headers as they go on the wire, starting with the IP header, byte 0 first.
+The block writes these fields and keeps every other byte of the template. Multi-byte fields are in network order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - IPv4 (36 bytes)
+     - IPv6 (56 bytes)
+   * - IP length
+     - bytes 2-3 total length = 36
+     - bytes 4-5 payload length = 16
+   * - IP header checksum
+     - bytes 10-11, over bytes 0-19
+     - none
+   * - UDP length
+     - bytes 24-25 = 16
+     - bytes 44-45 = 16
+   * - UDP checksum
+     - bytes 26-27 = 0
+     - bytes 46-47, over the pseudo-header and bytes 40-55
+   * - GTP-U message type
+     - byte 29 = 254
+     - byte 49 = 254
+   * - GTP-U length
+     - bytes 30-31 = 0
+     - bytes 50-51 = 0
+   * - TEID
+     - bytes 32-35 = old TEID
+     - bytes 52-55 = old TEID
+   * - bytes after the marker
+     - 36-63 = 0
+     - 56-63 = 0
+
+Checksums are the ones-complement of the ones-complement sum of 16-bit big-endian words, computed with the checksum
+field taken as zero. The IPv6 pseudo-header is the source address (bytes 8-23), the destination address
+(bytes 24-39), the UDP length 16 and the next-header value 17. An IPv6 UDP checksum that computes to zero is sent as
+0xFFFF. ``m_axis_tkeep`` has 36 or 56 ones and ``m_axis_tlast`` is set.
+
+Registers
+---------
+
+The AXI4-Lite slave serves one transaction at a time. A write needs its address and data, which it accepts in
+either order. When a write and a read are presented in the same cycle the write is served first. Accesses are
+32 bits wide, and a write with ``wstrb`` other than 0xF changes nothing and answers SLVERR. Reads and writes of an
+address not in the map, writes to read-only registers and every access while the core is in reset answer SLVERR.
+Reads of write-only registers return 0 with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x50535301
+     - block identifier and revision
+   * - 0x004
+     - CONFIG
+     - RO
+     -
+     - [5:0] number of contexts, [11:8] pipes (4), [24:16] hold cells (256)
+   * - 0x008
+     - TICK
+     - RW
+     - 1023
+     - [15:0] cycles of ``clk`` per tick, minus one
+   * - 0x00C
+     - TIMEOUT
+     - RW
+     - 1000
+     - [15:0] barrier timeout in ticks
+   * - 0x010
+     - GUARD
+     - RW
+     - 100
+     - [15:0] guard interval in ticks
+   * - 0x014
+     - HOLD_FREE
+     - RO
+     - 256
+     - [8:0] free cells of the hold buffer
+   * - 0x020
+     - CMD_FAR
+     - RW
+     - 0
+     - [15:0] FAR of the next create
+   * - 0x024
+     - CMD_VERSION
+     - RW
+     - 0
+     - [7:0] old version, [15:8] new version, [16] 1 for an IPv6 tunnel
+   * - 0x028
+     - CMD_TEID
+     - RW
+     - 0
+     - [31:0] old TEID
+   * - 0x02C
+     - CMD_CREATE
+     - WO
+     -
+     - [4:0] context index; the write creates the context
+   * - 0x040 + 4k
+     - TEMPLATE0-15
+     - RW
+     - 0
+     - template bytes 4k to 4k+3, byte 4k in bits [7:0]
+   * - 0x080
+     - FORWARDED
+     - RO
+     - 0
+     - pipe packets sent directly
+   * - 0x084
+     - PARKED
+     - RO
+     - 0
+     - packets decided for parking
+   * - 0x088
+     - DROPPED
+     - RO
+     - 0
+     - parked packets dropped on a full hold buffer
+   * - 0x08C
+     - RELEASED
+     - RO
+     - 0
+     - parked packets sent
+   * - 0x090
+     - MARKERS
+     - RO
+     - 0
+     - end markers sent
+   * - 0x094
+     - TIMEOUTS
+     - RO
+     - 0
+     - handovers closed by timeout
+   * - 0x098
+     - UNKNOWN_VERSION
+     - RO
+     - 0
+     - matched packets with neither version, forwarded
+   * - 0x09C
+     - STRAY_BARRIERS
+     - RO
+     - 0
+     - barriers dropped
+   * - 0x100 + 4c
+     - CTX_STATUS c
+     - RO
+     - 0
+     - [2:0] state, [3] timed out, [7:4] barrier bits of pipes 3 to 0, [16:8] parked packets queued
+   * - 0x180 + 4c
+     - CTX_FAR c
+     - RO
+     - 0
+     - [15:0] FAR, [23:16] old version, [31:24] new version
+
+The counters are 32 bits, wrap, and are cleared by the core reset only. A parked packet counts in PARKED when the
+decision is taken and, later, in either RELEASED or DROPPED. The queue count of ``CTX_STATUS`` includes a packet
+whose parking has been decided but not finished. Context addresses at and above the number of contexts answer
+SLVERR.
+
+Create
+~~~~~~
+
+A write to ``CMD_CREATE`` takes ``CMD_FAR``, ``CMD_VERSION``, ``CMD_TEID`` and the template registers as they stand
+and creates the context named by its data. The write response waits until the end marker is built and the context
+is WAITING, about 40 cycles of ``clk``, and is then OKAY. It is SLVERR, with nothing changed, when
+
+- the index is not below the number of contexts,
+- the context is not IDLE (BUILDING, WAITING, DUE, RELEASING or GUARD),
+- another context in BUILDING, WAITING, DUE or RELEASING holds the same FAR, or
+- the old and new versions are equal.
+
+A context in GUARD does not hold its FAR, so a new handover of the same FAR can be created on another context at
+once. Its barriers carry the newer version, and a late barrier of the earlier handover is dropped as stray.
+
+The template and command registers are a staging area. Writing them never changes a context that already exists,
+because only an accepted create copies them into the context's marker. Software may therefore prepare the next
+handover of a FAR while the present one is still live.
+
+Timeout and guard
+~~~~~~~~~~~~~~~~~
+
+A shared prescaler gives a tick every ``TICK`` + 1 cycles of ``clk``. The timeout of a context starts when it becomes
+WAITING and expires on the tick after ``TIMEOUT`` ticks have passed, so between ``TIMEOUT`` and ``TIMEOUT`` + 1 ticks
+after the create's response. The guard interval is timed the same way from the cycle the context enters GUARD.
+Changing ``TICK``, ``TIMEOUT`` or ``GUARD`` affects timers started afterwards.
+
+Conflicts on one resource
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - create on a busy or guarded context, or with a FAR that another live context holds
+     - refused with SLVERR, nothing changed
+   * - template register write against the reading of a marker
+     - independent: the marker comes from the context's own rows, written only by its create
+   * - a new create's build against the reading of another context's marker
+     - the marker read goes first, the build waits
+   * - parking against releasing on the hold buffer
+     - the release goes on, the park waits and only its pipe stalls; a waiting park goes before the next release
+   * - several barriers of one context in one cycle
+     - all are counted in the barrier bits of that cycle
+   * - a create taking effect while a packet of its FAR is being classified
+     - the packet is taken as unmatched; software creates the context before the new version is stamped
+   * - write and read presented together on the AXI4-Lite port
+     - the write is served first
+   * - AXI4-Lite access against a core reset
+     - see Resets
+
+Latency
+-------
+
+A beat leaves the block in the cycle in which ``m_axis_tvalid`` is first high with it, and latency is counted in
+``clk`` cycles from the cycle of the reference handshake to that cycle, with ``m_axis_tready`` held high.
+
+- Pass-through: from the handshake of a packet's first ingress beat to its first egress beat, on an idle block, at
+  most 12 cycles for any length. The design gives 8 or less.
+- End marker: from the cycle in which the last barrier of a handover reaches the egress head to the marker, at most
+  10 cycles. A barrier reaches the head two cycles after its handshake when its pipe holds nothing older. When a
+  packet is on the egress at that time, the count starts in the cycle in which the egress can take its next grant,
+  the cycle before that packet's last beat leaves, because a packet already on the egress is never cut. One marker
+  leaves 4 cycles after its barrier reaches the head, and four markers completed in one cycle leave by the tenth.
+
+Resets
+------
+
+Each reset is taken into its own clock domain through a two-stage synchronizer and then applied synchronously.
+Before a reset reaches the logic behind a port, the port closes: its ready outputs fall at least one cycle earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_n`` alone
+     - 16 cycles of ``clk``
+     - contexts, counters, registers, pipes, hold buffer and egress cleared; open AXI4-Lite transfer answered SLVERR
+   * - ``axil_rst_n`` alone
+     - 8 cycles of ``axil_clk``
+     - AXI4-Lite slave cleared, the transfer in flight lost without a response; the core keeps running
+   * - both together
+     - the longer of the two
+     - everything cleared
+
+Core reset alone. The ingress ``tready`` outputs fall two cycles after ``rst_n`` falls, and the egress starts no
+new packet from then on. The AXI4-Lite port closes at the next rising edge of ``axil_clk``: ``awready``, ``wready``
+and ``arready`` stay low, and a transfer already accepted is answered SLVERR. The core logic is reset four cycles
+after the ports close, and ``m_axis_tvalid`` is low from then until the ports open again. After
+``rst_n`` rises, the core leaves reset within four cycles, and the ports open one cycle after that. An AXI4-Lite
+access presented in the first cycle the port is open is served normally.
+
+AXI4-Lite reset alone. The slave's ready and valid outputs fall two ``axil_clk`` cycles after ``axil_rst_n`` falls
+and it forgets the transfer in flight. A create already handed to the core completes there, and its outcome can be
+read from ``CTX_STATUS``. The port opens two ``axil_clk`` cycles after ``axil_rst_n`` rises.
+
+Integration
+-----------
+
+- The two clock pins must have rising edges aligned within 25 ps of each other, in either direction. The block's
+  timing of paths between the two clocks includes this skew.
+- ``rst_n`` must be asserted together with the resets of both stream neighbours, which discard their open packets
+  and restart with a first beat. A packet that was on the egress when the core reset came is left without its last
+  beat.
+- ``scan_en`` is held low in functional operation.

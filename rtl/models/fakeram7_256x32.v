@@ -1,0 +1,20 @@
+// Simulation model of the fakeram7_256x32 macro: read data changes only on a read.
+module fakeram7_256x32 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [31:0] wd_in,
+  output reg  [31:0] rd_out
+);
+
+  reg [31:0] memory [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+  end
+
+endmodule

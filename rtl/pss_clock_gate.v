@@ -1,0 +1,16 @@
+// Clock gate wrapper around the kit's integrated clock-gating cell.
+module pss_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,   // scan_en: passes the clock in shift mode
+  output wire gated_clk
+);
+
+  ICGx1_ASAP7_75t_R cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
