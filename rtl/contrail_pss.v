@@ -1,6 +1,6 @@
 // Downlink handover path-switch sequencer of one 400 GbE port.
 module contrail_pss #(
-  parameter NUM_CONTEXTS = 32,
+  parameter NUM_CONTEXTS = 16,
   parameter CONTEXT_BITS = 5
 ) (
   input  wire         clk,
