@@ -221,7 +221,8 @@ The AXI4-Lite slave serves one transaction at a time. A write needs its address 
 either order. When a write and a read are presented in the same cycle the write is served first. Accesses are
 32 bits wide, and a write with ``wstrb`` other than 0xF changes nothing and answers SLVERR. Reads and writes of an
 address not in the map, writes to read-only registers and every access while the core is in reset answer SLVERR.
-Reads of write-only registers return 0 with OKAY.
+Reads of write-only registers return 0 with OKAY. An address with bits [1:0] not zero answers SLVERR, and every
+SLVERR read returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -430,16 +431,22 @@ Before a reset reaches the logic behind a port, the port closes: its ready outpu
      - the longer of the two
      - everything cleared
 
-Core reset alone. The ingress ``tready`` outputs fall two cycles after ``rst_n`` falls, and the egress starts no
-new packet from then on. The AXI4-Lite port closes at the next rising edge of ``axil_clk``: ``awready``, ``wready``
-and ``arready`` stay low, and a transfer already accepted is answered SLVERR. The core logic is reset four cycles
-after the ports close, and ``m_axis_tvalid`` is low from then until the ports open again. After
-``rst_n`` rises, the core leaves reset within four cycles, and the ports open one cycle after that. An AXI4-Lite
-access presented in the first cycle the port is open is served normally.
+Edges below are counted from the first rising edge of the clock that samples the reset at its new level, which
+is edge 1.
 
-AXI4-Lite reset alone. The slave's ready and valid outputs fall two ``axil_clk`` cycles after ``axil_rst_n`` falls
-and it forgets the transfer in flight. A create already handed to the core completes there, and its outcome can be
-read from ``CTX_STATUS``. The port opens two ``axil_clk`` cycles after ``axil_rst_n`` rises.
+Core reset alone. The ingress ``tready`` outputs are low from edge 4 of ``clk`` at the latest, and the egress grants no
+new packet after edge 3 (a packet granted earlier may still begin). The AXI4-Lite port closes at the next rising edge of ``axil_clk``: ``awready``,
+``wready`` and ``arready`` stay low, and a transfer already accepted is answered SLVERR. Where only the address or
+only the data of a write had been taken, the port takes the missing half and then answers SLVERR, because AXI4-Lite
+needs both before a response. The core reset is asserted at edge 7, so the core's flops are cleared at edge 8, and
+``m_axis_tvalid`` is low from edge 8 until the ports open again. Once the ports have closed the core reset always follows, even if ``rst_n`` rises early. After
+``rst_n`` rises, the core reset is released at edge 3, the ingress ``tready`` outputs rise at edge 5 at the
+latest and the AXI4-Lite port opens at the first ``axil_clk`` edge after edge 4. An AXI4-Lite access presented in the first cycle the port is open is served normally.
+
+AXI4-Lite reset alone. The slave's ready and valid outputs are low from edge 3 of ``axil_clk``, and the slave forgets
+the transfer in flight. A handshake on that edge is lost too. A create already handed to the core completes there, and
+its outcome can be read from ``CTX_STATUS``. The port opens at edge 3 after ``axil_rst_n`` rises, or when the core has
+finished a create that was running, whichever is later.
 
 Integration
 -----------
