@@ -406,7 +406,9 @@ A beat leaves the block in the cycle in which ``m_axis_tvalid`` is first high wi
 - End marker: from the cycle in which the last barrier of a handover reaches the egress head to the marker, at most
   10 cycles. A barrier reaches the head two cycles after its handshake when its pipe holds nothing older. When a
   packet is on the egress at that time, the count starts in the cycle in which the egress can take its next grant,
-  the cycle before that packet's last beat leaves, because a packet already on the egress is never cut. One marker
+  the cycle before that packet's last beat leaves, because a packet already on the egress is never cut. A packet
+  whose first beat leaves in the cycle after the barrier reaches the head was granted before it and counts as on the
+  egress. One marker
   leaves 4 cycles after its barrier reaches the head, and four markers completed in one cycle leave by the tenth.
 
 Resets

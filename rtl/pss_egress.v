@@ -135,7 +135,6 @@ module pss_egress #(
   wire [15:0]                mask_read;
   wire [3:0]                 completion_request;
   wire [3:0]                 early_request;
-  wire [4*CONTEXT_BITS-1:0]  early_index;
   wire [NUM_CONTEXTS-1:0]    match_hit;
 
   // GRANT STAGE WIRES
@@ -162,8 +161,13 @@ module pss_egress #(
   wire                       source_last;
 
   // TICK PRESCALER
+  // The count is reloaded as soon as it lies above a new, shorter period, so a timer
+  // started after TICK is written never waits out the rest of the old period.
   reg  [15:0] tick_count;
   reg         tick;
+  wire        tick_reload;
+
+  assign tick_reload = (tick_count == 16'd0) | (tick_count > tick_cycles);
 
   always @(posedge clk)
     if (rst) begin
@@ -172,7 +176,7 @@ module pss_egress #(
     end else begin
       tick <= tick_count == 16'd0;
 
-      if (tick_count == 16'd0)
+      if (tick_reload)
         tick_count <= tick_cycles;
       else
         tick_count <= tick_count - 16'd1;
@@ -330,8 +334,7 @@ module pss_egress #(
         .hit_releasing       (hit_releasing[p]),
         .mask_read           (mask_read[4*p +: 4]),
         .completion_request  (completion_request[p]),
-        .early_request       (early_request[p]),
-        .early_index         (early_index[p*CONTEXT_BITS +: CONTEXT_BITS])
+        .early_request       (early_request[p])
       );
     end
   endgenerate
@@ -365,7 +368,6 @@ module pss_egress #(
     .mask_read          (mask_read),
     .completion_request (completion_request),
     .early_request      (early_request),
-    .early_index        (early_index),
     .park_decide        (park_decide),
     .complete           (complete),
     .context_changed    (context_changed),

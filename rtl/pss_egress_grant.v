@@ -31,7 +31,6 @@ module pss_egress_grant #(
   input  wire [15:0]                 mask_read,            // pipe p in bits [4p+3:4p]
   input  wire [3:0]                  completion_request,
   input  wire [3:0]                  early_request,
-  input  wire [4*CONTEXT_BITS-1:0]   early_index,
   output wire [3:0]                  park_decide,
   output wire [3:0]                  complete,
 
@@ -64,7 +63,7 @@ module pss_egress_grant #(
   input  wire [NUM_CONTEXTS-1:0]     timeout_onehot,
   input  wire [CONTEXT_BITS-1:0]     timeout_index,
   output wire                        marker_request,
-  output wire [CONTEXT_BITS-1:0]     marker_context,
+  output wire [CONTEXT_BITS-1:0]     marker_context,       // context of the request accepted in the last cycle
   output wire                        marker_pop,
   output wire                        marker_grant,
 
@@ -186,6 +185,8 @@ module pss_egress_grant #(
   // The early request comes late in the cycle, so nothing registers its accept directly.
   // The request and the accept window are registered apart, the accept of the last cycle
   // is rebuilt from them, and the accepted context joins the marker queue one cycle later.
+  // The builder takes the context in that cycle too, when it reads the first row, so the
+  // context index is never on the late path of the request.
   reg  [15:0] ahead_of;                                // [4q+p]: pipe q's completion goes before pipe p's
   reg  [3:0]  early_offered;                           // early request of the last cycle
   reg         early_window;                            // the last cycle would have accepted it
@@ -236,11 +237,6 @@ module pss_egress_grant #(
                                           ({CONTEXT_BITS{win[2]}} & match_index[2*CONTEXT_BITS +: CONTEXT_BITS]) |
                                           ({CONTEXT_BITS{win[3]}} & match_index[3*CONTEXT_BITS +: CONTEXT_BITS])) :
                        timeout_index;
-  assign marker_context = (request_barrier | timeout_valid) ? due_context :
-                          (({CONTEXT_BITS{early_win[0]}} & early_index[0 +: CONTEXT_BITS]) |
-                           ({CONTEXT_BITS{early_win[1]}} & early_index[CONTEXT_BITS +: CONTEXT_BITS]) |
-                           ({CONTEXT_BITS{early_win[2]}} & early_index[2*CONTEXT_BITS +: CONTEXT_BITS]) |
-                           ({CONTEXT_BITS{early_win[3]}} & early_index[3*CONTEXT_BITS +: CONTEXT_BITS]));
   assign accept_barrier = request_barrier & open_request & marker_ready;
   assign accept_timeout = ~request_barrier & timeout_valid & open_request & marker_ready;
   assign early_taken = early_offered & {4{early_window}};
@@ -254,6 +250,7 @@ module pss_egress_grant #(
                                          ({CONTEXT_BITS{early_taken[2]}} & match_index[2*CONTEXT_BITS +: CONTEXT_BITS]) |
                                          ({CONTEXT_BITS{early_taken[3]}} & match_index[3*CONTEXT_BITS +: CONTEXT_BITS])) :
                          accepted_index;
+  assign marker_context = queue_context;
 
   // The context of an early request is written when its barrier reaches the grant stage,
   // from the match registered for it there.
@@ -296,13 +293,20 @@ module pss_egress_grant #(
   // EGRESS CANDIDATES
   // While a marker is due only complete packets that end before it is staged are granted.
   // A marker accepted in cycle X is granted from marker_soon in X+3, so a packet granted in
-  // X may have three words, in X+1 two and in X+2 one. An early request is not due yet in
-  // the cycle it is accepted, because its barrier has not reached the grant stage. The
-  // limit is applied after the pick, to keep it off the pick's inputs, so a cycle in which
-  // the pick lands on a longer packet grants nothing.
+  // X may have three words, in X+1 two and in X+2 one. The limit is applied after the pick,
+  // to keep it off the pick's inputs, so a cycle in which the pick lands on a longer packet
+  // grants nothing.
+  //
+  // A barrier that has just reached slot 0 may complete its context and ask for its marker
+  // in this cycle, but the early request comes too late for the grant. A barrier whose
+  // context changed at the last edge is judged only in the next cycle. Either barrier
+  // therefore limits this cycle's grant as an accepted request would, which costs one cycle
+  // of long grants now and then at a barrier. A change of any context stands for a change
+  // of the barrier's own, to keep the match vectors off this path.
   reg        accepted_before;
+  wire       barrier_undecided;                        // a barrier in slot 0 not judged in this cycle
   wire       marker_due;
-  wire       accepted_due;                             // a request accepted now, leaving out early ones
+  wire       accepted_due;                             // a request accepted now, or possibly an early one
   wire [3:0] one_word;
   wire [3:0] two_words;
   wire [3:0] three_words;
@@ -330,15 +334,18 @@ module pss_egress_grant #(
     end
   endgenerate
 
-  assign marker_due = marker_queued | request_barrier | timeout_valid | accepted_last;
-  assign accepted_due = accept_barrier | accept_timeout;
+  assign barrier_undecided = |(d0_valid & d0_barrier & ~park_block & (~match_valid | {4{|context_changed}}));
+  assign marker_due = marker_queued | request_barrier | timeout_valid | accepted_last | barrier_undecided;
+  assign accepted_due = accept_barrier | accept_timeout | barrier_undecided;
   assign short_enough = accepted_before ? one_word :
                         accepted_last ? two_words :
                         accepted_due ? three_words :
                         4'd0;
   assign allowed = {4{~marker_due}} | (short_enough & d0_complete);
   assign ready_complete = forward & d0_complete;
-  assign ready_cut = forward & ~d0_complete;
+  // A packet is cut through only once its first word is at the pipe's head, so that it
+  // never holds the egress before it has a beat to send.
+  assign ready_cut = forward & ~d0_complete & w_valid;
   assign full_cut = ready_cut & pipe_full;
   assign cut_set = (|full_cut) ? full_cut : ready_cut;
   assign candidate_marker = marker_queued & (marker_soon | (marker_valid & ~marker_pop));

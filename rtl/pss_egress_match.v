@@ -45,13 +45,13 @@ module pss_egress_match #(
   output reg                        completion_request,
 
   // EARLY REQUEST OF A NEW HEAD
-  output wire                       early_request,    // a new head barrier completes its context alone
-  output wire [CONTEXT_BITS-1:0]    early_index
+  output wire                       early_request     // a new head barrier completes its context alone
 );
 
   localparam [3:0] OWN_BIT = 4'b0001 << PIPE;
 
   reg  [3:0]              compare_slot1;            // copies of match_valid for the compare select
+  reg  [3:0]              compare_slot0;            // copies of its complement
   wire                    fresh_head;
   wire                    match_valid_next;
   wire [NUM_CONTEXTS-1:0] completes;
@@ -82,11 +82,11 @@ module pss_egress_match #(
   // compare takes slot 0 whenever slot 0 holds no matched descriptor, which keeps the
   // select on a register, because slot 1 is then empty as well.
   assign fresh_head = d0_valid & ~match_valid;
-  assign compare_valid = compare_slot1[0] ? d1_valid : d0_valid;
-  assign compare_barrier = compare_slot1[0] ? d1_barrier : d0_barrier;
-  assign compare_far[7:0] = compare_slot1[1] ? d1_far[7:0] : d0_far[7:0];
-  assign compare_far[15:8] = compare_slot1[2] ? d1_far[15:8] : d0_far[15:8];
-  assign compare_version = compare_slot1[3] ? d1_version : d0_version;
+  assign compare_valid = (compare_slot1[0] & d1_valid) | (compare_slot0[0] & d0_valid);
+  assign compare_barrier = (compare_slot1[0] & d1_barrier) | (compare_slot0[0] & d0_barrier);
+  assign compare_far[7:0] = ({8{compare_slot1[1]}} & d1_far[7:0]) | ({8{compare_slot0[1]}} & d0_far[7:0]);
+  assign compare_far[15:8] = ({8{compare_slot1[2]}} & d1_far[15:8]) | ({8{compare_slot0[2]}} & d0_far[15:8]);
+  assign compare_version = ({8{compare_slot1[3]}} & d1_version) | ({8{compare_slot0[3]}} & d0_version);
 
   // CONTEXTS THAT A BARRIER OF THIS PIPE COMPLETES
   genvar c;
@@ -144,7 +144,6 @@ module pss_egress_match #(
   // A barrier that has just reached slot 0 asks for its marker from the match stage, so the
   // template rows are read while it reaches the grant stage.
   assign early_request = fresh_head & ~park_block & compare_completion;
-  assign early_index = compare_index;
 
   // NEXT HEAD
   // A completion stays requested while its barrier waits at the head for the marker port.
@@ -153,17 +152,21 @@ module pss_egress_match #(
   assign match_valid_next = pop ? d1_valid : d0_valid;
 
   // The compare select is copied four times, one copy for about six of the compared bits,
-  // because this path decides the early request. The keep attributes stop synthesis from
-  // merging the copies with match_valid.
+  // and each copy has a complement of its own, so the mux is one AND-OR with no inverter
+  // or buffer on the select, because this path decides the early request. The keep
+  // attributes stop synthesis from merging the copies with match_valid.
   genvar k;
   generate
     for (k = 0; k < 4; k = k + 1) begin : select_copy
       (* keep *)
       always @(posedge clk)
-        if (rst)
+        if (rst) begin
           compare_slot1[k] <= 1'b0;
-        else
+          compare_slot0[k] <= 1'b1;
+        end else begin
           compare_slot1[k] <= match_valid_next;
+          compare_slot0[k] <= ~match_valid_next;
+        end
     end
   endgenerate
 

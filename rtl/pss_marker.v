@@ -23,12 +23,13 @@ module pss_marker #(
   input  wire                    marker_pop
 );
 
-  reg                     read_low;       // row 2c addressed
+  reg                     request_seen;   // marker_request of the last cycle
+  reg                     ready_seen;     // marker_ready of the last cycle
   reg                     read_high;      // row 2c+1 addressed, row 2c on read_data
   reg                     capture_high;   // row 2c+1 on read_data
   reg  [CONTEXT_BITS-1:0] read_context;
 
-  wire                    accept;
+  wire                    read_low;       // row 2c addressed, marker_context valid
   wire                    slot_free;
   wire                    reading;
   wire                    row_write;
@@ -68,23 +69,28 @@ module pss_marker #(
   // depends on marker_pop within the cycle.
   assign slot_free = ~second_valid & ~(head_valid & (read_high | capture_high));
   assign marker_ready = ~rst & ~read_low & (slot_free | (marker_pop & head_valid));
-  assign accept = marker_request & marker_ready;
 
   // READ PIPELINE
+  // The request arrives late in its cycle, so it goes into a flop of its own and the accept is
+  // formed one cycle later, in the cycle that reads row 2c. The context comes in that cycle.
   always @(posedge clk) begin
     if (rst) begin
-      read_low <= 1'b0;
+      request_seen <= 1'b0;
+      ready_seen <= 1'b0;
       read_high <= 1'b0;
       capture_high <= 1'b0;
     end else begin
-      read_low <= accept;
+      request_seen <= marker_request;
+      ready_seen <= marker_ready;
       read_high <= read_low;
       capture_high <= read_high;
     end
   end
 
+  assign read_low = request_seen & ready_seen;
+
   always @(posedge clk) begin
-    if (accept)
+    if (read_low)
       read_context <= marker_context;
   end
 
@@ -92,7 +98,9 @@ module pss_marker #(
   // Marker reads take the port first, and a finished build row waits for a free cycle.
   assign reading = read_low | read_high;
   assign sram_enable = reading | row_write;
-  assign sram_address = reading ? {read_context, read_high} : row_address;
+  assign sram_address = read_low ? {marker_context, 1'b0} :
+                        read_high ? {read_context, 1'b1} :
+                        row_address;
 
   pss_sram_64x256 u_rows (
     .clk        (clk),

@@ -355,13 +355,14 @@
     high = egress_first.size() - 1;
     while (low < high) begin
       middle = (low + high + 1) / 2;
-      if (egress_first[middle] <= head) begin
+      if (egress_first[middle] <= head + 1) begin
         low = middle;
       end else begin
         high = middle - 1;
       end
     end
-    if (egress_first.size() > 0 && egress_first[low] <= head && egress_last[low] > head) begin
+    // a packet whose first beat leaves in the cycle after the head was granted before it
+    if (egress_first.size() > 0 && egress_first[low] <= head + 1 && egress_last[low] > head) begin
       start = egress_last[low] - 1;
     end
     if (ho_marker_cycle[h] < start) begin
