@@ -1,0 +1,415 @@
+// Ingress gearbox: packs one 128-bit pipe into 512-bit words queued in a single-port FIFO.
+module pss_ingress (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         scan_en,
+  input  wire         port_open,
+  input  wire [127:0] s_axis_tdata,
+  input  wire [15:0]  s_axis_tkeep,
+  input  wire         s_axis_tlast,
+  input  wire [24:0]  s_axis_tuser,
+  input  wire         s_axis_tvalid,
+  output wire         s_axis_tready,
+  output wire         d0_valid,
+  output wire         d0_barrier,
+  output wire [15:0]  d0_far,
+  output wire [7:0]   d0_version,
+  output wire         d0_complete,
+  output wire [6:0]   d0_words,
+  output wire [7:0]   d0_age,
+  output wire         d1_valid,
+  output wire         d1_barrier,
+  output wire [15:0]  d1_far,
+  output wire [7:0]   d1_version,
+  input  wire         desc_pop,
+  output wire         pipe_full,
+  output wire         w_valid,
+  output wire [511:0] w_data,
+  output wire [63:0]  w_keep,
+  output wire         w_last,
+  input  wire         w_pop
+);
+
+  // PORT SIDE
+  reg        ready;
+  reg        full_flag;
+  reg        packet_open;              // a packet has begun at the port
+  reg  [1:0] next_lane;
+
+  wire       accept = ready & s_axis_tvalid;
+  wire       port_first = ~packet_open;
+  wire       port_barrier = port_first & s_axis_tuser[24];
+  wire       port_end = s_axis_tlast | port_barrier;
+  wire       port_closes = ~port_barrier & (s_axis_tlast | (next_lane == 2'd3));
+  wire       port_whole = ~s_axis_tlast | ((next_lane == 2'd3) & s_axis_tkeep[15]);
+  wire       data_beat = accept & ~port_barrier;
+  wire       word_start = data_beat & (next_lane == 2'd0);
+  wire [1:0] lane_after = (accept & (port_end | (next_lane == 2'd3))) ? 2'd0 : next_lane + {1'b0, accept};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      packet_open <= 1'b0;
+      next_lane <= 2'd0;
+    end else begin
+      if (accept)
+        packet_open <= ~port_end;
+
+      next_lane <= lane_after;
+    end
+  end
+
+  // Highest kept byte
+  reg [3:0] keep_top;
+  integer position;
+  always @* begin
+    keep_top = 4'd0;
+    for (position = 1; position < 16; position = position + 1)
+      if (s_axis_tkeep[position])
+        keep_top = position[3:0];
+  end
+
+  // BEAT IN HAND
+  // Each data beat is written straight into its lane of a buffer entry. The beat's
+  // control bits wait here one cycle, when the word and the descriptor are updated.
+  reg         beat_pending;            // accepted, not yet taken
+  reg         beat_first;
+  reg         beat_barrier;
+  reg         beat_last;
+  reg         beat_closes;
+  reg  [1:0]  beat_lane;
+  reg  [15:0] beat_far;
+  reg  [7:0]  beat_version;
+  wire        beat_clock;
+  wire        header_clock;
+
+  pss_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  pss_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (accept & port_first),
+    .test_enable (scan_en),
+    .gated_clk   (header_clock)
+  );
+
+  always @(posedge beat_clock) begin
+    beat_first <= port_first;
+    beat_barrier <= port_barrier;
+    beat_last <= port_end;
+    beat_closes <= port_closes;
+    beat_lane <= next_lane;
+  end
+
+  always @(posedge header_clock) begin
+    beat_far <= s_axis_tuser[15:0];
+    beat_version <= s_axis_tuser[23:16];
+  end
+
+  // The entry was reserved when the beat was accepted, so only a first beat can
+  // wait, for room in the descriptor FIFO.
+  wire descriptor_room;
+  wire descriptor_full_next;
+  wire take = beat_pending & (~beat_first | descriptor_room);
+  wire create = take & beat_first;
+  wire new_word = take & ~beat_first & (beat_lane == 2'd0);
+  wire finish = take & ~beat_first & beat_last;
+
+  always @(posedge clk) begin
+    if (rst)
+      beat_pending <= 1'b0;
+    else
+      beat_pending <= accept | (beat_pending & ~take);
+  end
+
+  // PACKET WORD COUNT
+  reg  [6:0] receive_words;
+  wire [6:0] update_words = receive_words + {6'd0, new_word};
+
+  always @(posedge clk) begin
+    if (rst)
+      receive_words <= 7'd0;
+    else if (create)
+      receive_words <= 7'd1;
+    else
+      receive_words <= update_words;
+  end
+
+  // DESCRIPTORS
+  pss_ingress_descriptors u_descriptors (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .create          (create),
+    .create_barrier  (beat_barrier),
+    .create_far      (beat_far),
+    .create_version  (beat_version),
+    .create_complete (beat_last),
+    .update          (new_word | finish),
+    .update_words    (update_words),
+    .update_complete (beat_last),
+    .pop             (desc_pop),
+    .room            (descriptor_room),
+    .full_next       (descriptor_full_next),
+    .d0_valid        (d0_valid),
+    .d0_barrier      (d0_barrier),
+    .d0_far          (d0_far),
+    .d0_version      (d0_version),
+    .d0_complete     (d0_complete),
+    .d0_words        (d0_words),
+    .d0_age          (d0_age),
+    .d1_valid        (d1_valid),
+    .d1_barrier      (d1_barrier),
+    .d1_far          (d1_far),
+    .d1_version      (d1_version)
+  );
+
+  // WORD BUFFER
+  wire         buffer_remove;
+  wire         buffer_open;
+  wire [4:0]   buffer_place_open;
+  wire [4:0]   buffer_place_held;
+  wire [2:0]   buffer_count;
+  wire [4:0]   buffer_ready;
+  wire [511:0] buffer_word;
+  wire         buffer_last;
+  wire         buffer_whole;
+  wire [5:0]   first_top;
+  wire         first_last;
+  wire         first_whole;
+
+  pss_ingress_buffer u_buffer (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .beat_write     (data_beat),
+    .beat_lane      (next_lane),
+    .beat_data      (s_axis_tdata),
+    .beat_allocate  (word_start),
+    .beat_closes    (port_closes),
+    .beat_last      (port_end),
+    .beat_whole     (port_whole),
+    .beat_count     ({next_lane, keep_top}),
+    .close_visible  (take & beat_closes),
+    .remove         (buffer_remove),
+    .open           (buffer_open),
+    .place_open     (buffer_place_open),
+    .place_held     (buffer_place_held),
+    .count          (buffer_count),
+    .place_ready    (buffer_ready),
+    .word           (buffer_word),
+    .word_last      (buffer_last),
+    .word_whole     (buffer_whole),
+    .first_top      (first_top),
+    .first_last     (first_last),
+    .first_whole    (first_whole)
+  );
+
+  // OUTPUT ORDER
+  // Words leave in the order head, parked buffer entries, FIFO, other buffer
+  // entries. When the FIFO is empty the four oldest entries stay in the buffer and
+  // younger words are written past them, so a pop after a pause finds its next
+  // words without a macro read.
+  reg          head_valid;
+  reg  [511:0] head_data;
+  reg  [63:0]  head_keep;
+  reg          head_last;
+  reg          read_pending;           // macro read data arrives this cycle
+  reg          read_last;
+  reg          read_whole;
+  reg  [6:0]   fifo_count;             // words in the macros not yet in the head
+  reg  [5:0]   read_address;
+  reg  [5:0]   write_address;
+  reg  [2:0]   parked;                 // oldest entries that go ahead of the FIFO, up to four
+  reg  [4:0]   write_open;             // one-hot place a write takes when the head is open
+  reg  [4:0]   write_held;             // and when it is held
+  reg          promised;               // a write is due this cycle whatever the pops
+  reg  [127:0] flag_line;              // last and whole of each FIFO word, newest in bits [1:0]
+
+  // The pop arrives late in the cycle, so each choice below is worked out for an
+  // open head (empty or popped) and a held head first, and the pop picks one.
+  wire pop = w_pop & head_valid;
+  wire head_open = ~head_valid | w_pop;
+  wire fifo_empty = fifo_count == 7'd0;
+  wire count_one = fifo_count == 7'd1;
+  wire count_two = fifo_count == 7'd2;
+  wire parked_any = parked != 3'd0;
+  wire next_in_buffer = parked_any | fifo_empty;
+  wire bypass_ready = next_in_buffer & buffer_ready[0];
+  wire bypass = head_open & bypass_ready;
+  wire land = head_open & read_pending;   // reads go out only for FIFO words
+  wire head_load = bypass | land;
+
+  // FIFO PORT
+  // A read lands one cycle later and is dropped if the head is not free then, to
+  // be read again. Reads go out only when a pop is likely next cycle: after a pop,
+  // a descriptor pop or an empty head. Writes take the cycles left over.
+  wire       last_landing = read_pending & count_one;
+  wire [6:0] fifo_left = fifo_count - {6'd0, land};
+  wire       fifo_left_empty = fifo_empty | (head_open & last_landing);
+  wire [2:0] parked_left = parked - {2'b00, bypass & parked_any};
+  wire       next_in_fifo_open = (parked == {2'b00, bypass_ready}) & ~fifo_empty & ~last_landing;
+  wire       next_in_fifo_held = ~parked_any & ~fifo_empty;
+  wire       fifo_read = ~promised & (head_open ? next_in_fifo_open : next_in_fifo_held & desc_pop);
+  wire [5:0] read_after = read_address + 6'd1;
+  wire [5:0] read_next = land ? read_after : read_address;
+
+  wire write_ready = head_open ? |(write_open & buffer_ready) : |(write_held & buffer_ready);
+  wire fifo_write = ~fifo_read & ~bypass & ~fifo_count[6] & write_ready;
+  wire park = fifo_write & fifo_left_empty;
+
+  assign buffer_remove = bypass | fifo_write;
+  assign buffer_open = head_open;
+  assign buffer_place_open = bypass_ready ? 5'b00001 : write_open;
+  assign buffer_place_held = write_held;
+
+  // PROMISED WRITE
+  // When the last FIFO word is read while the buffer is full, the next cycle
+  // needs no read for a pop and cannot bypass, so its write is promised now and
+  // ready counts the entry it frees. Only a read asked for by a descriptor pop
+  // alone gives way to it. A full buffer has five finished words, enough to park four.
+  wire [2:0] buffer_count_next = buffer_count + {2'b00, word_start} - {2'b00, buffer_remove};
+  wire       buffer_full_next = buffer_count_next == 3'd6;
+  wire       one_left = (count_one & ~land) | (count_two & land);
+  wire       promise = fifo_read & one_left & buffer_full_next;
+
+  // WRITE PLACES
+  // A write parks the four entries ahead of it when the FIFO is empty, and goes
+  // behind the parked entries otherwise. The places are kept one-hot in flops for
+  // the next cycle, because they steer the 512-bit read mux.
+  wire [2:0] parked_next = park ? 3'd4 : parked_left;
+  wire [6:0] fifo_count_next = fifo_left + {6'd0, fifo_write};
+  wire       empty_next = ~fifo_write & (fifo_empty | (land & count_one));
+  wire       one_next = (fifo_empty & fifo_write) | (count_one & (land == fifo_write)) | (count_two & land & ~fifo_write);
+  wire       last_landing_next = fifo_read & one_next;
+  wire [4:0] parked_place = 5'd1 << parked_next;
+  wire [4:0] write_open_next = (parked_next != 3'd0) ? parked_place : ((empty_next | last_landing_next) ? 5'b10000 : 5'b00001);
+  wire [4:0] write_held_next = (parked_next != 3'd0) ? parked_place : (empty_next ? 5'b10000 : 5'b00001);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      fifo_count <= 7'd0;
+      read_address <= 6'd0;
+      write_address <= 6'd0;
+      parked <= 3'd0;
+      write_open <= 5'b10000;
+      write_held <= 5'b10000;
+      read_pending <= 1'b0;
+      promised <= 1'b0;
+    end else begin
+      fifo_count <= fifo_count_next;
+      read_address <= read_next;
+      write_address <= write_address + {5'd0, fifo_write};
+      parked <= parked_next;
+      write_open <= write_open_next;
+      write_held <= write_held_next;
+      read_pending <= fifo_read;
+      promised <= promise;
+    end
+  end
+
+  // WORD FLAGS
+  // The flags move along one place at each write, so the oldest word in the
+  // macros always has its flags at the place given by the FIFO count.
+  wire       flag_clock;
+  wire [5:0] flag_place = land ? fifo_count[5:0] - 6'd2 : fifo_count[5:0] - 6'd1;
+
+  pss_clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (fifo_write),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clock)
+  );
+
+  always @(posedge flag_clock)
+    flag_line <= {flag_line[125:0], buffer_whole, buffer_last};
+
+  always @(posedge clk)
+    if (fifo_read) begin
+      read_last <= flag_line[2*flag_place];
+      read_whole <= flag_line[2*flag_place+1];
+    end
+
+  // FIFO MACROS
+  wire         sram_enable = fifo_read | fifo_write;
+  wire [5:0]   sram_address = fifo_read ? read_next : write_address;
+  wire [255:0] sram_low;
+  wire [255:0] sram_high;
+
+  pss_sram_64x256 u_sram_low (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (fifo_write),
+    .address    (sram_address),
+    .write_data (buffer_word[255:0]),
+    .read_data  (sram_low)
+  );
+
+  pss_sram_64x256 u_sram_high (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (fifo_write),
+    .address    (sram_address),
+    .write_data (buffer_word[511:256]),
+    .read_data  (sram_high)
+  );
+
+  // HEAD REGISTER
+  // The macro read data passes one 2-to-1 mux on its way into the head. The keep
+  // of a bypassed word comes from the oldest entry directly, off the late pop path.
+  wire         head_clock;
+  wire [511:0] head_source = ({512{bypass}} & buffer_word) | ({512{land}} & {sram_high, sram_low});
+  wire         source_last = (bypass & first_last) | (land & read_last);
+  wire [63:0]  first_mask = ~({64{1'b1}} << ({1'b0, first_top} + 7'd1));
+  wire [63:0]  read_mask = ~({64{1'b1}} << ({1'b0, sram_high[255:250]} + 7'd1));
+  wire [63:0]  first_keep = first_whole ? {64{1'b1}} : first_mask;
+  wire [63:0]  read_keep = read_whole ? {64{1'b1}} : read_mask;
+
+  pss_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always @(posedge head_clock) begin
+    head_data <= head_source;
+    head_last <= source_last;
+    head_keep <= ({64{bypass}} & first_keep) | ({64{land}} & read_keep);
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      head_valid <= 1'b0;
+    else
+      head_valid <= (head_valid & ~pop) | head_load;
+  end
+
+  // READY AND FULL
+  // A beat needs a free entry when it starts a word, and a first beat needs a
+  // descriptor when it is taken. Ready falls only when one of them will not be there.
+  wire       needs_entry = lane_after == 2'd0;
+  wire       entry_short = needs_entry & buffer_full_next & ~promise;
+  wire       needs_descriptor = accept ? port_first : (beat_pending & ~take & beat_first);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      ready <= 1'b0;
+      full_flag <= 1'b0;
+    end else begin
+      ready <= port_open & ~entry_short & ~(needs_descriptor & descriptor_full_next);
+      full_flag <= buffer_full_next & fifo_count_next[6];
+    end
+  end
+
+  assign s_axis_tready = ready;
+  assign pipe_full = full_flag;
+  assign w_valid = head_valid;
+  assign w_data = head_data;
+  assign w_keep = head_keep;
+  assign w_last = head_last;
+
+endmodule
