@@ -291,9 +291,10 @@ module pss_egress_grant #(
   assign park_decide = park_pick & fresh;
 
   // EGRESS CANDIDATES
-  // While a marker is due only complete packets that end before it is staged are granted.
-  // A marker accepted in cycle X is granted from marker_soon in X+3, so a packet granted in
-  // X may have three words, in X+1 two and in X+2 one. The limit is applied after the pick,
+  // While a marker is due only complete packets that end by the cycle its second row is read
+  // are granted. A marker accepted in cycle X is granted from marker_soon in X+2 and taken live in
+  // X+3, so a packet granted in X may have two words, in X+1 one and in X+2 none. A marker not
+  // taken live waits staged for the next boundary. The limit is applied after the pick,
   // to keep it off the pick's inputs, so a cycle in which the pick lands on a longer packet
   // grants nothing.
   //
@@ -309,7 +310,6 @@ module pss_egress_grant #(
   wire       accepted_due;                             // a request accepted now, or possibly an early one
   wire [3:0] one_word;
   wire [3:0] two_words;
-  wire [3:0] three_words;
   wire [3:0] short_enough;
   wire [3:0] allowed;
   wire [3:0] ready_complete;
@@ -330,16 +330,15 @@ module pss_egress_grant #(
     for (p = 0; p < 4; p = p + 1) begin : length
       assign one_word[p] = d0_words[7*p +: 7] == 7'd1;
       assign two_words[p] = (d0_words[7*p+2 +: 5] == 5'd0) & ~(&d0_words[7*p +: 2]);
-      assign three_words[p] = d0_words[7*p+2 +: 5] == 5'd0;
     end
   endgenerate
 
   assign barrier_undecided = |(d0_valid & d0_barrier & ~park_block & (~match_valid | {4{|context_changed}}));
   assign marker_due = marker_queued | request_barrier | timeout_valid | accepted_last | barrier_undecided;
   assign accepted_due = accept_barrier | accept_timeout | barrier_undecided;
-  assign short_enough = accepted_before ? one_word :
-                        accepted_last ? two_words :
-                        accepted_due ? three_words :
+  assign short_enough = accepted_before ? 4'd0 :
+                        accepted_last ? one_word :
+                        accepted_due ? two_words :
                         4'd0;
   assign allowed = {4{~marker_due}} | (short_enough & d0_complete);
   assign ready_complete = forward & d0_complete;

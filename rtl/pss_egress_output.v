@@ -1,4 +1,4 @@
-// Egress data mux over six registered sources, output register and skid register.
+// Egress data mux over six sources, output register and skid register.
 module pss_egress_output (
   input  wire          clk,
   input  wire          rst,
@@ -92,6 +92,8 @@ module pss_egress_output (
       assign select = select_quarter[6*k +: 6];
 
       // AND-OR mux, the select is one-hot
+      // The upper half of a marker taken live comes from the template SRAM through one 2-to-1 mux,
+      // so nothing more may be placed between this mux and the output and skid registers.
       assign data = ({128{select[0]}} & w_data[128*k +: 128]) |
                     ({128{select[1]}} & w_data[512+128*k +: 128]) |
                     ({128{select[2]}} & w_data[1024+128*k +: 128]) |

@@ -40,8 +40,9 @@ module pss_marker #(
   wire [255:0]            read_data;
   wire                    head_valid;
   wire                    second_valid;
-  wire [447:0]            head_data;
-  wire                    head_ipv6;
+  wire                    port_valid;
+  wire [447:0]            port_data;
+  wire                    port_ipv6;
 
   // BUILD
   pss_marker_build #(
@@ -122,16 +123,18 @@ module pss_marker #(
     .pop          (marker_pop),
     .head_valid   (head_valid),
     .second_valid (second_valid),
-    .head_data    (head_data),
-    .head_ipv6    (head_ipv6)
+    .port_valid   (port_valid),
+    .port_data    (port_data),
+    .port_ipv6    (port_ipv6)
   );
 
   // MARKER PORT
-  // marker_soon is high when a marker completes in this cycle or a second one waits behind the head,
-  // so marker_valid is high in the next cycle whether or not the head is popped now.
-  assign marker_valid = head_valid;
-  assign marker_soon = capture_high | second_valid;
-  assign marker_data = {64'b0, head_data};
-  assign marker_keep = {8'b0, {20{head_ipv6}}, {36{1'b1}}};
+  // marker_soon is high when a marker's second row is being read, when a row completes a marker
+  // behind the head, or when a second marker waits behind the head, so marker_valid is high in the
+  // next cycle whether or not the head is popped now.
+  assign marker_valid = port_valid;
+  assign marker_soon = read_high | (capture_high & head_valid) | second_valid;
+  assign marker_data = {64'b0, port_data};
+  assign marker_keep = {8'b0, {20{port_ipv6}}, {36{1'b1}}};
 
 endmodule

@@ -9,19 +9,23 @@ module pss_marker_stage (
   input  wire         pop,
   output wire         head_valid,
   output wire         second_valid,
-  output wire [447:0] head_data,
-  output wire         head_ipv6
+  output wire         port_valid,     // a marker is on the port, staged or live
+  output wire [447:0] port_data,
+  output wire         port_ipv6
 );
 
   reg          head_full;
   reg          second_full;
+  reg          live;                 // the marker on the port comes from read_data
   reg  [255:0] head_low;
   reg  [192:0] head_high;            // IP version in bit 192
   reg  [255:0] second_low;
   reg  [192:0] second_high;
 
   wire         pop_head;
+  wire         pop_live;
   wire         to_second;
+  wire         head_full_next;
   wire         head_low_enable;
   wire         head_high_enable;
   wire         second_low_enable;
@@ -32,11 +36,12 @@ module pss_marker_stage (
   wire         second_high_clk;
 
   // ENTRY SELECT
-  // The head register drives the marker port straight from flops. A row goes to the second entry only
-  // while the head holds a marker that stays, and the second entry moves up on a pop, with a row captured
-  // in that cycle written in its place. The accept rule of the parent leaves at most one marker staged
-  // while a row is captured, so the row never finds both entries full.
+  // A row goes to the second entry only while the head holds a marker that stays, and the second entry
+  // moves up on a pop, with a row captured in that cycle written in its place. The accept rule of the
+  // parent leaves at most one marker staged while a row is captured, so the row never finds both
+  // entries full.
   assign pop_head = pop & head_full;
+  assign pop_live = pop & live;
   assign to_second = head_full & ~pop_head;
 
   assign head_low_enable = pop_head | (capture_low & ~to_second);
@@ -100,19 +105,30 @@ module pss_marker_stage (
   end
 
   // OCCUPANCY
+  // A marker whose second row arrives while the head is empty is offered live in that cycle. Popped
+  // then, it never occupies the head. Otherwise its rows are captured as usual and it stays staged.
+  assign head_full_next = second_full | to_second | (capture_high & ~pop_live);
+
   always @(posedge clk) begin
     if (rst) begin
       head_full <= 1'b0;
       second_full <= 1'b0;
+      live <= 1'b0;
     end else begin
-      head_full <= second_full | to_second | capture_high;
+      head_full <= head_full_next;
       second_full <= (second_full & ~pop_head) | (to_second & capture_high);
+      live <= capture_low & ~head_full_next;
     end
   end
 
+  // MARKER PORT
+  // The live second row is the one SRAM output of this unit that does not go straight into a flop.
+  // It passes one 2-to-1 mux, selected by a flop, on its way to the egress output register.
   assign head_valid = head_full;
   assign second_valid = second_full;
-  assign head_data = {head_high[191:0], head_low};
-  assign head_ipv6 = head_high[192];
+  assign port_valid = head_full | live;
+  assign port_data[255:0] = head_low;
+  assign port_data[447:256] = live ? read_data[191:0] : head_high[191:0];
+  assign port_ipv6 = live ? read_data[192] : head_high[192];
 
 endmodule
