@@ -66,7 +66,6 @@
 
   // Ends the run at the first failure.
   function automatic void fail(input string reason);
-    /*verilator no_inline_task*/
     $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
     $finish;
   endfunction
@@ -87,7 +86,6 @@
   endfunction
 
   function automatic int count_ones(input bit [63:0] value);
-    /*verilator no_inline_task*/
     int total = 0;
     for (int i = 0; i < 64; i++) begin
       total += value[i];
@@ -96,7 +94,6 @@
   endfunction
 
   function automatic bit [63:0] keep_mask(input int bytes);
-    /*verilator no_inline_task*/
     if (bytes >= 64) begin
       return '1;
     end
@@ -106,7 +103,6 @@
   // PAYLOAD
   // Bytes 0 to 3 carry the packet identifier, the rest a pattern of identifier and position.
   function automatic bit [7:0] payload_byte(input int id, input int position);
-    /*verilator no_inline_task*/
     bit [31:0] mix;
     bit [31:0] word;
     word = id;
@@ -121,7 +117,6 @@
 
   // ONES-COMPLEMENT SUM
   function automatic bit [15:0] fold_sum(input bit [31:0] total);
-    /*verilator no_inline_task*/
     bit [31:0] folded;
     folded = total;
     while (folded[31:16] != 0) begin
@@ -131,7 +126,6 @@
   endfunction
 
   function automatic bit [31:0] word_sum(input bit [511:0] bytes, input int first, input int last);
-    /*verilator no_inline_task*/
     bit [31:0] total = 0;
     for (int k = first; k <= last; k += 2) begin
       total += {16'd0, bytes[8 * k +: 8], bytes[8 * (k + 1) +: 8]};
@@ -140,7 +134,6 @@
   endfunction
 
   function automatic bit [511:0] put_byte(input bit [511:0] bytes, input int position, input bit [7:0] value);
-    /*verilator no_inline_task*/
     bit [511:0] result;
     result = bytes;
     result[8 * position +: 8] = value;
@@ -149,7 +142,6 @@
 
   // END MARKER MODEL
   function automatic bit [511:0] marker_bytes(input bit [511:0] template_bytes, input bit ipv6, input bit [31:0] teid);
-    /*verilator no_inline_task*/
     bit [511:0] m;
     bit [15:0] checksum;
     bit [31:0] total;
@@ -206,7 +198,6 @@
 
   // Sets the UDP source port so that the IPv6 checksum computes to zero.
   function automatic bit [511:0] zero_checksum_template(input bit [511:0] template_bytes, input bit [31:0] teid);
-    /*verilator no_inline_task*/
     bit [511:0] m;
     bit [15:0] rest;
     m = put_byte(template_bytes, 40, 8'd0);

@@ -359,7 +359,6 @@
 
   // EGRESS CHECKING
   function automatic bit [511:0] expected_beat(input int id, input int length, input int beat, output bit [511:0] mask);
-    /*verilator no_inline_task*/
     bit [511:0] data;
     int position;
     data = '0;
