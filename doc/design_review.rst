@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by reviewers who had no part in it, and
+again from a second reading of the plan. Each row gives the failing case that was shown, its severity, what changed
+and the test or run that covers it. Bench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Four pipes at full rate with 1,024- or 1,500-byte packets. A granted packet holds the single-port FIFO for
+       16 to 24 cycles, the gearbox had one word of space, and the egress fell to about 870 beats per kcycle.
+     - serious
+     - The gearbox keeps up to six finished words in flops while its FIFO is read, sized by the reference model.
+     - ``test=workload`` (``egress_beats_per_kcycle``), ``test=backpressure`` (1,500-byte packets at full rate)
+   * - DR-2
+     - The last barrier arrives while a 24-beat packet is granted, and the marker left 26 cycles later. Four
+       completions in one cycle also queued behind a five-cycle build.
+     - serious
+     - The marker is finished when the context is created, so only two row reads remain. While a marker is due only
+       complete packets that end before it is staged are started. The count starts at the first packet boundary.
+     - ``test=handover`` (24-beat packet in flight, four IPv6 completions in one cycle)
+   * - DR-3
+     - A barrier's mask bit written by the grant stage while another pipe's barrier of the same context is judged
+       against the old mask, so no marker is ever made.
+     - serious
+     - Barriers of one context in one cycle are ORed, the grant stage's own write is forwarded, and completion is
+       judged on the merged mask. A full mask stops the timeout.
+     - ``test=handover`` (two and four pipes in one cycle, consecutive cycles, one tick before the timeout),
+       egress-head pipeline model
+   * - DR-4
+     - A park stalls behind a release, the queue count reaches zero, the context closes and the packet is linked to a
+       closed context.
+     - serious
+     - A park counts in the queue from its decision and is taken back if dropped. A context closes only at zero.
+     - ``test=release`` (park stalled behind the last release, park decided as the marker leaves), both models
+   * - DR-5
+     - The core reset lands while the AXI4-Lite port can still complete a write, or while ``tready`` is high, and a
+       transfer is accepted and lost.
+     - serious
+     - Each port closes at least one cycle before its logic is reset. The core applies its reset four ``clk`` cycles
+       after its ports close, and a transfer still open is answered SLVERR.
+     - ``test=reset_core``, ``test=reset_axil``, ``test=reset_both``
+   * - DR-6
+     - With every SRAM output registered the link chain takes two cycles a cell and a release runs at half rate.
+     - serious
+     - The link RAM's read data addresses the next reads in the same cycle through one mux.
+     - ``test=release`` (one beat a cycle), placed timing of that path
+   * - DR-7
+     - The cell area left out the scan flops, so the outline missed 56%.
+     - serious
+     - Utilization is measured on the floorplan with the netlist after scan replacement.
+     - floorplan check in CI
+   * - DR-8
+     - Three markers completed in one cycle with a five-cycle build, the third at 11 cycles.
+     - minor
+     - Markers are prebuilt, so four take two row reads each.
+     - ``test=handover`` (four completions in one cycle)
+   * - DR-9
+     - Sixteen chains of 1,150 flops cannot hold with a few hundred ``axil_clk`` flops on their own chain.
+     - minor
+     - Fifteen ``clk`` chains and one short ``axil_clk`` chain.
+     - scan shift simulation
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A late barrier of a timed-out handover completes the next handover of the same FAR, and old-version packets
+       follow the new marker.
+     - serious
+     - A barrier sets a bit only in a WAITING context whose new version it carries. Others are dropped as stray.
+     - ``test=late_barrier``, message model
+   * - R2-2
+     - Under sustained load a releasing context never drains and every word crosses the hold port twice.
+     - serious
+     - After the marker has left, new-version heads wait at their pipe until the context closes.
+     - ``test=release``, egress-head pipeline model
+   * - R2-3
+     - Skew between the two clock pins is not in the hold timing of the crossings.
+     - serious
+     - At most 25 ps between the pins, an integration requirement, added to the uncertainty between the clocks.
+     - sign-off timing of both modes
+   * - R2-4
+     - Sixteen completing barriers in a row on one pipe outrun the template port, the sixteenth at 19 cycles.
+     - serious
+     - A completing barrier stays at its pipe's head until its marker read can start.
+     - ``test=handover`` (sixteen in a row)
+   * - R2-5
+     - A template write to a live context overwrites its finished marker.
+     - serious
+     - Templates are written to staging registers; only an accepted create copies them into a context's rows.
+     - ``test=axil`` (staging written while a context is live)
+   * - R2-6
+     - Packet framing is undefined after a core reset in mid-packet.
+     - minor
+     - ``rst_n`` is asserted with the resets of both stream neighbours (integration notes).
+     - ``test=reset_core``
+
+Not judged by the first review: the static IR drop, because the plan left the bump plan to the specification.

@@ -1,0 +1,322 @@
+Contrail-PSS specification
+==========================
+
+Contrail-PSS sequences the downlink path switch at a 5G handover. Four lookup pipes deliver packets stamped with a
+FAR index and a rule version. When the control plane moves a FAR to a new tunnel, the lookup stage puts a barrier for
+that FAR into every pipe. The block lets old-version packets pass, parks new-version packets, sends the GTP-U end
+marker on the old tunnel once the barrier of every pipe has reached the egress head, and then releases the parked
+packets in order. One instance serves one 400 GbE port, and the DPU carries two.
+
+The block is one flat level, ``contrail_pss``, in ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C), with 14 SRAM
+macros and about 48,000 standard cells on the yield-approved cell list. What is seen at the ports and registers is
+given in the interface specification. This document gives how the block is built and why its sizes are what they
+are.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Storage
+   * - Ingress gearbox, four copies
+     - ``pss_ingress``
+     - registers the pipe, packs four beats into a 512-bit word, keeps a descriptor FIFO, buffers finished words while
+       its FIFO is read, holds the head word and the two head descriptors in flops
+     - two ``fakeram7_64x256`` per pipe (64 words of 512 bits)
+   * - Egress head and arbiter
+     - ``pss_egress``
+     - context table, early FAR match, the grant loop, the six-way egress mux and the output skid
+     - flops
+   * - Hold-queue manager
+     - ``pss_hold``
+     - parks new-version packets in 256 cells of 64 bytes, links cells per context, frees cells on release
+     - four ``fakeram_256x128`` (one 512-bit cell per address), one ``fakeram7_256x32`` for links
+   * - End-marker builder
+     - ``pss_marker``
+     - builds each context's marker when it is created and stages it when it is due
+     - one ``fakeram7_64x256``, two rows per context
+   * - Control
+     - ``pss_control``
+     - AXI4-Lite slave on ``axil_clk``, register file and counters on ``clk``, reset sequencing
+     - flops
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper of our own (``pss_sram_*``, ``pss_clock_gate``,
+``pss_sync``). The SRAM wrappers have our own simulation models, because the kit ships none for
+``fakeram7_64x256`` and its other models OR a write into the old contents. The models update the read data only on
+a read, and the design never uses the read data after a write or an idle cycle.
+
+The sizing parameter is ``NUM_CONTEXTS``. The plan allows 16 to 32 contexts, and each context is worth about 370
+cells. The value used and the cell counts that chose it are recorded with the first synthesis runs.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock. ``axil_clk`` is a synchronous divide-by-two of it made by the DPU's clock generator, so
+the AXI4-Lite port receives its own clock at the boundary. Rising edges are aligned at the block pins within 25 ps.
+The constraints time the paths between the two clocks as synchronous and add the 25 ps of pin skew to their setup
+and hold uncertainty in both directions, so a skew within the integration limit cannot break a crossing in silicon.
+Only the two raw resets pass through synchronizers. Data between the clocks is timed, not synchronized.
+
+The AXI4-Lite slave and its handshake run on ``axil_clk``. Configuration, context state and counters run on ``clk``,
+so a reset of the AXI4-Lite domain alone loses only the transaction in flight. A request crosses from the slave to the
+core as a level that the slave holds until the core's acknowledge, which is also a level. Each side samples the
+other's level directly, because with aligned edges every ``axil_clk`` edge is also a ``clk`` edge.
+
+Each reset is taken through a two-stage synchronizer in its own domain and applied synchronously, so every
+functional flop can be replaced by a scan flop (ASAP7 has no scan flop with an asynchronous reset). No port accepts
+a transfer while the logic behind it is in reset, so each port closes first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after ``rst_n`` falls
+     - ``clk`` cycles
+   * - synchronizer output rises
+     - 2
+   * - ingress ``tready`` low, egress grants stop, AXI4-Lite port closes at its next edge
+     - 3
+   * - core logic reset
+     - 7
+   * - at least one cycle of core reset
+     - 8
+
+We specify 16 cycles of ``clk`` as the minimum length of ``rst_n``, twice the sequence, so that a reset started in
+either ``axil_clk`` phase covers every step with margin. The AXI4-Lite reset needs its synchronizer (two
+``axil_clk`` cycles) and one cycle of reset, and we specify 8 ``axil_clk`` cycles. What each reset does to a transfer
+in flight is given in the interface specification.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz, ``scan_en`` is 1 and every clock
+gate passes the clock through its test enable. Clock gating is used for every register bank with an enable: context
+entries, gearbox words, staging registers and the template and command registers.
+
+Data path
+---------
+
+The data flow runs west to east. Each ingress gearbox registers its pipe at the port, packs four 128-bit beats into a
+512-bit word and writes finished words into its FIFO of two ``fakeram7_64x256`` side by side. The FIFO is single
+port and a FIFO drained at one word a cycle leaves no cycle for writes (640 bits a cycle of demand against 512), so
+reads have priority and the gearbox keeps up to six finished words in flops meanwhile. Six words cover a 1,500-byte
+packet drained whole (24 words at one a cycle while the gearbox closes one word every four cycles). The reference
+model confirms the size (see Sizes and margins). The FIFO is prefetched so that one word a cycle leaves while the
+egress takes them, and the head word sits in a register beside the macros.
+
+Each packet has a descriptor (barrier, FAR, version, words so far, complete) in a 16-entry FIFO of flops. The two
+oldest descriptors of each pipe are held in registers, slot 0 (the head) and slot 1. The FAR of both slots of every
+pipe is matched against every live context one stage before the grant, and the result is registered as a one-hot
+context vector per slot. When slot 0 is retired, slot 1 and its vector move up, so back-to-back packets of one pipe
+need no extra cycle.
+
+The grant stage is the egress head. In one cycle it reads the matched contexts' state through the one-hot vectors,
+decides every pipe's action, picks at most one egress grant, writes the context state back and registers the grant
+as a one-hot select over six sources: four pipe head words, the hold buffer's read register and the marker staging
+register. The select is copied once per quarter of the bus and drives an AND-OR mux into the output register. A skid
+register behind it takes the beat that is in flight when ``m_axis_tready`` falls, so ``m_axis_tready`` reaches only
+the skid control.
+
+Egress head
+-----------
+
+The rules seen at the ports are in the interface specification. Inside the grant stage they become these decisions
+for the head packet of each pipe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head
+     - Context state
+     - Action
+   * - packet, no match or old version
+     - any
+     - forward when granted
+   * - packet, neither version
+     - any matching
+     - forward when granted, count
+   * - packet, new version
+     - WAITING or DUE
+     - park: count in the queue now, move when the hold port is free
+   * - packet, new version
+     - RELEASING
+     - wait at the head
+   * - barrier, new version
+     - WAITING
+     - set the pipe's bit, retire the descriptor
+   * - barrier, any other
+     - any
+     - drop, count as stray
+
+Several rules hold the pipeline together. Each was checked in the egress-head pipeline model.
+
+- A park counts in its context's queue from the cycle it is decided, and the count is taken back if the park is
+  dropped. A context closes only with a count of zero, so a park that stalls behind a release can never find its
+  context gone.
+- The barriers of one context consumed in the same cycle are ORed into its mask, and the grant stage's own mask
+  write of the previous cycle is forwarded. Completion is judged on the merged mask, so no pair of barriers, in one
+  cycle or in consecutive cycles, can leave a full mask unseen. A full mask stops the timeout at once.
+- A barrier that would complete its context stays at its pipe's head until the marker's template read can start,
+  oldest first. At most four markers then wait, one per pipe, and the latency budget below covers four.
+- Once its end marker has left, a context takes no new parks. A new-version head waits at its pipe until the queue
+  is empty and the context has closed, and is then forwarded. Without this rule a session under sustained load keeps
+  its count above zero forever and every word crosses the hold port twice, halving the egress rate.
+- A barrier completes only a context whose new version it carries, so a late barrier of a timed-out handover cannot
+  complete the next handover of the same FAR.
+- The match is one cycle older than the state it is used with. A context that stops matching is seen by the grant
+  stage's own state read and treated as no match. A context that starts matching is seen one cycle later, and a packet
+  classified before then is unmatched. Software creates the context before the lookup stage stamps the new version,
+  so such a packet carries the old version and is forwarded either way.
+
+Arbitration at a packet boundary takes the staged end marker first, then a hold-queue release (round-robin over
+releasing contexts, one whole packet a grant), then a complete pipe packet (round-robin over pipes). When nothing is
+complete and nothing else waits, or a pipe is full, the oldest incomplete packet is cut through. While a marker is due
+the arbiter starts only complete packets that end before the marker is staged, and cuts nothing through. Parking uses
+the hold port beside any egress grant. A park waits while a release runs, which stalls only its own pipe, and a
+waiting park goes before the next release.
+
+Hold buffer
+-----------
+
+The hold buffer has 256 cells of 64 bytes (16 KB) in four ``fakeram_256x128`` side by side. The link RAM
+``fakeram7_256x32`` holds, for every cell, the next cell, the bytes used in the cell and a last-cell flag. Free cells
+are kept in a bitmap. A parked packet's cells are chained as they are written, and the packet is joined to its
+context's queue only at its last cell, so a packet dropped on a full buffer returns its cells without touching the
+queue.
+
+A release reads one cell a cycle. The link RAM's read data addresses the next data and link reads in the same cycle
+through one 2-to-1 mux, about 400 ps of the 943. This is the one SRAM output that does not go straight into a flop,
+and it is what lets a released packet leave at one beat a cycle.
+
+End marker
+----------
+
+The marker is built when its context is created, off the latency path. The builder takes the template staging
+registers, inserts the fields given in the interface specification, computes the IPv4 header checksum or the IPv6 UDP
+checksum with a 16-bit ones-complement accumulator over several cycles (no full-adder cells are on the approved
+list), and writes the finished 64 bytes into the context's two rows of the template RAM. When the marker is due only
+the two rows are read into a staging register. Marker reads have priority over a build's writes on the single port.
+
+Latency and timing budget
+-------------------------
+
+Latency is counted as the interface specification defines it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, idle pass-through of a packet
+     - Cycle
+   * - first beat accepted at the input register
+     - 0
+   * - fourth beat, or ``tlast``, closes the first word
+     - 3
+   * - word bypassed into the empty head register
+     - 4
+   * - descriptor matched (from slot 0, loaded after the first beat)
+     - 2
+   * - grant (cut through, or complete for a short packet)
+     - 3 to 5
+   * - output register, first egress beat leaves
+     - 5 to 8
+
+The limit is 12 cycles, which leaves at least four cycles of margin.
+
+For the end marker, a barrier reaches the grant stage two cycles after its handshake. The completing barrier starts
+its marker's two template reads, the marker is staged after the second, granted one cycle ahead of the staging and
+loaded into the output register, so one marker leaves four cycles after its barrier reached the head. Four markers
+completed together share the template port at two reads each, and the fourth leaves at the tenth cycle, which is the
+limit. A packet already on the egress cannot be cut, so the count starts at the first packet boundary at which the
+last barrier is at its head, and the marker is read while that packet finishes.
+
+The hard paths, each broken in the RTL before the first placement:
+
+- The grant loop: the state read through the one-hot vector, the decision, a six-way one-hot round-robin and the
+  state write in 943 ps, less 28 ps of uncertainty and the 5% derate. The FAR compare is one stage earlier.
+- The 512-bit egress mux from six registered sources, with the one-hot select copied per quarter of the bus and
+  AND-OR gates only.
+- The marker checksums, built off the latency path over registered stages.
+- SRAM reads: the macro's clock-to-output is 218 ps in its only (typical) view, 240 ps with the 10% derate of a
+  typical-only view, so every output but the link RAM's goes straight into a flop.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - gearbox word buffer
+     - 6 words
+     - a 24-word packet drained whole while the gearbox keeps closing words
+   * - descriptor FIFO
+     - 16 entries
+     - enough short packets queued to keep the egress busy while one long packet drains
+   * - pipe FIFO
+     - 64 words
+     - one 4,096-byte packet, or many shorter ones
+   * - hold buffer
+     - 256 cells, 16 KB
+     - the requirements' four 256x128 macros
+   * - context timer
+     - 16 bits of ticks
+     - up to 65,535 ticks; at 1,024 cycles a tick about 63 ms
+   * - queue count
+     - 9 bits
+     - up to 256 parked packets, one cell each at least
+
+Floorplan
+---------
+
+The core is a rectangle of 1.4 to 1 with its long edges west and east, sized for a starting utilization of 56%,
+measured on the floorplan as the cell area of the netlist after scan replacement (SDFH flops, 0.3645 um2 each) plus
+the macro area, over the core area.
+
+- West edge: the four pipes, each on its own quarter of the edge, pipe 0 at the north, with each pipe's input
+  registers behind its pins.
+- West column: one band per pipe. The pipe's two FIFO macros are mirrored to face one channel between them, which
+  holds the gearbox, the descriptor FIFO and the head registers.
+- Centre: the context table and the egress arbiter next to the pipe bands. The four hold-buffer macros as two mirrored
+  pairs, each pair facing the hold-queue manager in its channel, with the link RAM beside them.
+- East: the template macro and the end-marker builder, and along the whole east edge the egress mux, the output
+  registers and the skid buffer, with the egress pins.
+- South edge: the AXI4-Lite pins, both clocks, both resets and the scan pins, with the control unit behind them.
+
+Signals route on M2 to M7. M8 and M9 carry only the supply.
+
+Power
+-----
+
+One supply, VDD and VSS. The grid has M1 rails, M5 and M6 straps and an M7, M8 and M9 mesh, with macro grids reaching
+each macro's M4 supply pins. The block's supply pins are its M9 straps. Static IR drop is judged at 3% per rail with
+the current fed where the DPU's bumps land on the M9 straps, not over every strap, and the macro power estimates of the
+requirements are added per macro (3.5 mW per 256x128, 2.5 mW per 64x256, 1.5 mW for the 256x32).
+
+Cell list and threshold voltage
+-------------------------------
+
+A script derives the approved list from the installed libraries at build time. It removes every logic cell below x1
+drive, every cell of the AND-OR family (AOI, OAI and their AO and OA forms) with a series stack three or more high,
+and the full-adder and majority cells. Fill, tap and decap cells carry no drive and stay. The list feeds synthesis and
+every later step as the cells they may not use, so repair, clock-tree, hold and ECO buffers stay on it, and a script
+checks the routed netlist against it. Because the kit's hold buffers are all below x1 drive, hold repair uses ordinary
+buffers. SLVT is used only where timing needs it, and the routed netlist keeps it to 25% of instances.
+
+Test
+----
+
+Sixteen scan chains of SDFH flops, stitched by location after global placement. Fifteen carry the ``clk`` flops,
+balanced, and the sixteenth carries the ``axil_clk`` flops. A chain never mixes clocks without a lockup latch and
+never ends on a synchronizer's first stage. SDFH has only an inverted output, so a chain inverts at such a flop and the
+shift simulation accounts for it. Scan insertion is our own OpenDB script because the flow's ``scan_replace`` fails on
+this kit. The SRAMs are not on chains.
+
+Verification
+------------
+
+The handover ordering is a main job of this block, so two small Murphi models check it: the handover messages, and
+the egress-head pipeline cycle by cycle. A Python reference model covers the whole block at transaction level and sized
+the gearbox word buffer. The self-checking testbench is written from the interface specification, and its runs give
+the three figures of the sign-off goals.

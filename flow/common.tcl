@@ -1,0 +1,221 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir settings.tcl]
+
+set build_dir $::env(FLOW_BUILD)
+set platform_dir $::env(PLATFORM_DIR)
+set flow_vt $::env(FLOW_VT)
+set sdc_file $::env(FLOW_SDC)
+set cell_dir $::env(FLOW_CELLS)
+set sram_masters {fakeram7_64x256 fakeram_256x128 fakeram7_256x32}
+
+proc stage_error {message} {
+  puts stderr "ERROR: $message"
+  exit 1
+}
+
+proc read_lines {path} {
+  set channel [open $path r]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  return $lines
+}
+
+# LIBRARIES
+# Liberty at the slow corner, where repair and the stage reports work
+proc read_libraries {with_lef} {
+  global platform_dir flow_vt sram_masters
+  set vt_tags [dict create RVT R LVT L SLVT SL]
+  if {$with_lef} {
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt $flow_vt {
+      read_lef $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
+    }
+    foreach master $sram_masters {
+      read_lef $platform_dir/lef/$master.lef
+    }
+  }
+  foreach vt $flow_vt {
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*] 0]
+    }
+  }
+  foreach master $sram_masters {
+    read_liberty $platform_dir/lib/NLDM/$master.lib
+  }
+}
+
+# Repair, hold and clock buffers stay on the approved list
+proc apply_dont_use {} {
+  global cell_dir
+  set loaded {}
+  foreach name [read_lines $cell_dir/dont_use.txt] {
+    if {[llength [get_lib_cells -quiet */$name]] > 0} {
+      lappend loaded $name
+    }
+  }
+  set_dont_use $loaded
+}
+
+proc set_wire_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+# A constraint that matches nothing only warns in OpenSTA, so every warning stops the stage
+proc read_constraints {} {
+  global sdc_file
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc_file} message]
+  set report [sta::redirect_string_end]
+  puts $report
+  if {$failed} {
+    stage_error "reading $sdc_file: $message"
+  }
+  if {[regexp -line {^\[?(WARNING|ERROR).*$} $report line]} {
+    stage_error "constraints: $line"
+  }
+}
+
+# CHECKS
+# An endpoint or input that only a set_max_delay bounds (the asynchronous resets) counts as constrained
+proc bounded {pin side} {
+  set object [get_pins -quiet $pin]
+  if {[llength $object] == 0} {
+    set object [get_ports -quiet $pin]
+  }
+  if {$side eq "to"} {
+    set paths [find_timing_paths -to $object -path_delay max]
+  } else {
+    set paths [find_timing_paths -from $object -path_delay max]
+  }
+  foreach path $paths {
+    if {abs([$path slack]) < 1e20} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc check_constrained {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks -multiple_clock
+  set report [sta::redirect_string_end]
+  set failures {}
+  set section ""
+  foreach line [split $report \n] {
+    if {[regexp {^Warning: There (?:is|are) [0-9]+ (.*)\.$} $line -> section]} {
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    if {[string match "*unconstrained endpoint*" $section] && [bounded $name to]} {
+      continue
+    }
+    if {[string match "*missing set_input_delay*" $section] && [bounded $name from]} {
+      continue
+    }
+    lappend failures "$section: $name"
+  }
+  if {[llength $failures] > 0} {
+    stage_error "timing not fully constrained ([llength $failures]): [lrange $failures 0 9]"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set track_y [$grid getGridY]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      stage_error "macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+      stage_error "macro $name has orientation [$inst getOrient]; only R0 and MY keep its pins on the M4 tracks"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      stage_error "macro $name lies outside the core"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      if {[lsearch -exact -integer $track_y $pin_y] < 0} {
+        stage_error "macro $name pin [[$iterm getMTerm] getName] is off the M4 tracks"
+      }
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        stage_error "macros $name and [$other getName] overlap"
+      }
+    }
+    lappend macros $inst
+  }
+  if {[llength $macros] != 14} {
+    stage_error "expected 14 macros, found [llength $macros]"
+  }
+}
+
+# grid: none before the grid exists, fixed while the standard cells are not yet legal (only
+# macros, taps and pins are judged), all once they are
+proc check_supplies {grid} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        stage_error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+  if {$grid ne "none"} {
+    set options [expr {$grid eq "fixed" ? "-floorplanning" : ""}]
+    foreach net {VDD VSS} {
+      if {[catch {check_power_grid -net $net {*}$options} message]} {
+        stage_error "power grid $net: $message"
+      }
+    }
+  }
+}
+
+proc check_cell_list {} {
+  global cell_dir
+  set approved [dict create]
+  foreach name [read_lines $cell_dir/approved.txt] {
+    dict set approved $name 1
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![dict exists $approved [$master getName]]} {
+      stage_error "instance [$inst getName] uses [$master getName], which is not on the approved list"
+    }
+  }
+}
+
+proc check_stage {grid} {
+  check_constrained
+  check_macros
+  check_supplies $grid
+  check_cell_list
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  puts "saved $build_dir/$name.odb"
+}

@@ -1,0 +1,158 @@
+# The clock port that reaches a flop, through clock gates and buffers
+proc clock_root {net} {
+  global clock_roots
+  set start [$net getName]
+  if {[dict exists $clock_roots $start]} {
+    return [dict get $clock_roots $start]
+  }
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      set root [[lindex $ports 0] getName]
+      dict set clock_roots $start $root
+      return $root
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      stage_error "clock net [$net getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINVDC)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      stage_error "cannot trace the clock of net $start through [$driver getName] ($master)"
+    }
+  }
+  stage_error "clock of net $start is more than 32 cells deep"
+}
+
+# Flops in snake order over bands of band_height um, bottom to top
+proc snake_order {flops band_height} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set band [expr {int($y / ($band_height * $dbu))}]
+    set along [expr {$band % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $band $along $flop]
+  }
+  set sorted [lsort -integer -index 1 $keyed]
+  set sorted [lsort -integer -index 0 $sorted]
+  return [lmap item $sorted {lindex $item 2}]
+}
+
+# A chain must not end on a synchronizer's first stage: swap it with an earlier flop
+proc fix_chain_end {chain} {
+  global synchronizer_first_stage
+  set last [expr {[llength $chain] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![string match $synchronizer_first_stage [[lindex $chain $index] getName]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    stage_error "a chain holds only synchronizer first stages"
+  }
+  set end [lindex $chain $index]
+  set chain [lreplace $chain $index $index [lindex $chain $last]]
+  return [lreplace $chain $last $last $end]
+}
+
+proc output_net {flop} {
+  return [[$flop findITerm QN] getNet]
+}
+
+proc stitch_chain {index chain} {
+  set block [ord::get_db_block]
+  set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+  if {$scan_in eq "NULL"} {
+    set scan_in [odb::dbNet_create $block "scan_in\[$index\]"]
+    [$block findBTerm "scan_in\[$index\]"] connect $scan_in
+  }
+  set previous $scan_in
+  foreach flop $chain {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [output_net $flop]
+  }
+
+  # The port keeps its output buffer, which now listens to the last flop
+  set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    stage_error "scan_out\[$index\] is not driven by a buffer"
+  }
+  set buffer_input [$driver findITerm A]
+  $buffer_input disconnect
+  $buffer_input connect $previous
+}
+
+# Chains 0 to 14 share the clk flops evenly by placed location and chain 15 takes the axil_clk
+# flops, so no chain changes clock and none needs a lockup latch
+proc stitch_scan_chains {chain_file} {
+  global scan_chains axil_chain clock_roots
+  set block [ord::get_db_block]
+  set clock_roots [dict create]
+  set domains [dict create clk {} axil_clk {}]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {![dict exists $domains $root]} {
+      stage_error "flop [$inst getName] is clocked from $root"
+    }
+    dict lappend domains $root $inst
+  }
+
+  set core_order [snake_order [dict get $domains clk] 5.4]
+  set core_chains [expr {$scan_chains - 1}]
+  set count [llength $core_order]
+  set chains {}
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $count / $core_chains}]
+    set last [expr {($chain + 1) * $count / $core_chains - 1}]
+    lappend chains [fix_chain_end [lrange $core_order $first $last]]
+  }
+  set chains [linsert $chains $axil_chain [fix_chain_end [snake_order [dict get $domains axil_clk] 5.4]]]
+
+  set channel [open $chain_file w]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set flops [lindex $chains $chain]
+    stitch_chain $chain $flops
+    puts "scan: chain $chain holds [llength $flops] flops"
+    foreach flop $flops {
+      puts $channel "$chain [$flop getName]"
+    }
+  }
+  close $channel
+
+  # Tie cells left without a load go, with their nets
+  foreach inst [$block getInsts] {
+    if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "H" : "L"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+

@@ -1,0 +1,30 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps, SS)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - first synthesis, 32 contexts (first-synthesis)
+     - detailed placement
+     - -279
+     - -635
+     - not run
+     - not run
+     - not run
+     - 20,932 placed
+   * - 16 contexts, reworked gearbox (place-16-contexts)
+     - detailed placement
+     - -93
+     - -116
+     - not run
+     - not run
+     - not run
+     - 14,730 placed
