@@ -116,4 +116,38 @@ Second review
      - ``rst_n`` is asserted with the resets of both stream neighbours (integration notes).
      - ``test=reset_core``
 
+Model findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - Context B's timed-out marker holds the template port. Context A's last barrier reaches the grant stage and must
+       wait at its head for the port, and A's timer expires in that cycle, so A is closed as timed out, counted in
+       TIMEOUTS and its barrier dropped as stray, although every barrier came in time.
+     - serious
+     - A completing barrier waiting at a pipe head stops its context's timer, as a full mask does, also when both
+       happen in the same cycle.
+     - egress-head pipeline model (trace in tests/cases), ``test=handover`` (barrier one tick before the timeout)
+   * - M-2
+     - Read literally, "when a pipe is full, cut through the oldest incomplete packet" starts another pipe's packet,
+       and the egress then waits on words arriving at a quarter of its rate.
+     - serious
+     - A full pipe's own head is cut through, and "full" means its FIFO macros and its word entries are both full.
+     - reference model, ``test=backpressure``, ``test=workload``
+   * - M-3
+     - Four pipes at full rate ask for more than one egress word a cycle, because the last word of each packet is
+       partly empty (96 words every 94 cycles for 1,500-byte packets), so no buffer size avoids all backpressure.
+     - minor
+     - The claim is restated: six word entries keep the egress at one beat a cycle; the pipes see the unavoidable
+       2 to 3% of backpressure.
+     - reference model sizing table, ``test=workload``
+
 Not judged by the first review: the static IR drop, because the plan left the bump plan to the specification.

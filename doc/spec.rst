@@ -157,7 +157,8 @@ Several rules hold the pipeline together. Each was checked in the egress-head pi
   write of the previous cycle is forwarded. Completion is judged on the merged mask, so no pair of barriers, in one
   cycle or in consecutive cycles, can leave a full mask unseen. A full mask stops the timeout at once.
 - A barrier that would complete its context stays at its pipe's head until the marker's template read can start,
-  oldest first. At most four markers then wait, one per pipe, and the latency budget below covers four.
+  oldest first. At most four markers then wait, one per pipe, and the latency budget below covers four. While it
+  waits it stops its context's timer, so a handover whose barriers all came in time is never closed as timed out.
 - Once its end marker has left, a context takes no new parks. A new-version head waits at its pipe until the queue
   is empty and the context has closed, and is then forwarded. Without this rule a session under sustained load keeps
   its count above zero forever and every word crosses the hold port twice, halving the egress rate.
@@ -170,7 +171,8 @@ Several rules hold the pipeline together. Each was checked in the egress-head pi
 
 Arbitration at a packet boundary takes the staged end marker first, then a hold-queue release (round-robin over
 releasing contexts, one whole packet a grant), then a complete pipe packet (round-robin over pipes). When nothing is
-complete and nothing else waits, or a pipe is full, the oldest incomplete packet is cut through. While a marker is due
+complete and nothing else waits, the oldest incomplete packet whose first word has arrived is cut through. When a
+pipe is full (its FIFO macros and its word entries both), its own head is cut through. While a marker is due
 the arbiter starts only complete packets that end before the marker is staged, and cuts nothing through. Parking uses
 the hold port beside any egress grant. A park waits while a release runs, which stalls only its own pipe, and a
 waiting park goes before the next release.
@@ -185,8 +187,11 @@ context's queue only at its last cell, so a packet dropped on a full buffer retu
 queue.
 
 A release reads one cell a cycle. The link RAM's read data addresses the next data and link reads in the same cycle
-through one 2-to-1 mux, about 400 ps of the 943. This is the one SRAM output that does not go straight into a flop,
-and it is what lets a released packet leave at one beat a cycle.
+through one 2-to-1 mux, about 400 ps of the 943. This is what lets a released packet leave at one beat a cycle.
+
+Two other SRAM outputs pass one 2-to-1 mux before their flop. The gearbox's FIFO read data enters the head register
+beside a bypass word, and the template RAM's second row can enter the egress output register through the egress mux
+in the cycle it is read, which saves the cycle that four markers completed together need.
 
 End marker
 ----------
@@ -207,24 +212,24 @@ Latency is counted as the interface specification defines it.
 
    * - Step, idle pass-through of a packet
      - Cycle
-   * - first beat accepted at the input register
+   * - first beat accepted into its word entry
      - 0
+   * - descriptor in slot 0
+     - 1
    * - fourth beat, or ``tlast``, closes the first word
      - 3
-   * - word bypassed into the empty head register
+   * - word in the head register
      - 4
-   * - descriptor matched (from slot 0, loaded after the first beat)
-     - 2
-   * - grant (cut through, or complete for a short packet)
-     - 3 to 5
    * - output register, first egress beat leaves
-     - 5 to 8
+     - 7
 
-The limit is 12 cycles, which leaves at least four cycles of margin.
+The descriptor is matched while the word fills, and a cut-through grant waits for the first word in the head
+register. The bench measures 7 cycles. The limit is 12, which leaves five cycles of margin.
 
-For the end marker, a barrier reaches the grant stage two cycles after its handshake. The completing barrier starts
-its marker's two template reads, the marker is staged after the second, granted one cycle ahead of the staging and
-loaded into the output register, so one marker leaves four cycles after its barrier reached the head. Four markers
+For the end marker, a barrier reaches the grant stage two cycles after its handshake. A completing barrier that
+reaches an empty slot 0 requests its marker from the match stage, so the two template reads start as the barrier
+reaches the head. The marker is granted one cycle ahead, and the second row goes from the SRAM through the egress mux
+into the output register, so one marker leaves four cycles after its barrier reached the head. Four markers
 completed together share the template port at two reads each, and the fourth leaves at the tenth cycle, which is the
 limit. A packet already on the egress cannot be cut, so the count starts at the first packet boundary at which the
 last barrier is at its head, and the marker is read while that packet finishes.
@@ -237,7 +242,8 @@ The hard paths, each broken in the RTL before the first placement:
   AND-OR gates only.
 - The marker checksums, built off the latency path over registered stages.
 - SRAM reads: the macro's clock-to-output is 218 ps in its only (typical) view, 240 ps with the 10% derate of a
-  typical-only view, so every output but the link RAM's goes straight into a flop.
+  typical-only view, so an SRAM output passes at most one mux before its flop, and only the link RAM's addresses
+  another SRAM.
 
 Sizes and margins
 -----------------
@@ -248,12 +254,12 @@ Sizes and margins
    * - Item
      - Size
      - Reason
-   * - gearbox word buffer
+   * - gearbox word entries
      - 6 words
      - a 24-word packet drained whole while the gearbox keeps closing words
    * - descriptor FIFO
-     - 16 entries
-     - enough short packets queued to keep the egress busy while one long packet drains
+     - 8 descriptors
+     - short packets queued while one long packet drains; the workload run keeps the egress at one beat a cycle
    * - pipe FIFO
      - 64 words
      - one 4,096-byte packet, or many shorter ones
