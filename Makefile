@@ -196,4 +196,4 @@ ci:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory faults
-	@echo "ci: function, flow through global placement, early sign-off, floorplan check and fault tests passed"
+	@echo "ci: function checks, flow through detailed placement, early sign-off, floorplan check and fault tests passed"
