@@ -7,7 +7,7 @@ module pss_egress_pick #(
   output wire [WIDTH-1:0] grant
 );
 
-  wire [WIDTH-1:0] last_below;
+  wire [WIDTH-1:0] last_below;         // positions above the last winner
   wire [WIDTH-1:0] above;              // requests above the last winner go first
   wire [WIDTH-1:0] upper;
   wire [WIDTH-1:0] upper_below;
@@ -24,7 +24,7 @@ module pss_egress_pick #(
     .below  (last_below)
   );
 
-  assign above = ~(last_below | last);
+  assign above = last_below;
   assign upper = request & above;
 
   pss_egress_prefix #(

@@ -109,6 +109,7 @@ module contrail_pss_tb;
   `include "pss_tb_control.svh"
   `include "pss_tb_resets.svh"
   `include "pss_tb_tests.svh"
+  `include "pss_tb_contexts.svh"
 
   // CLOCK
   // Both clocks change in the same step, so every flop of either domain samples values from before the edge.

@@ -464,6 +464,13 @@
     background_enable = 4'hF;
     run_cycles(500);
     finish_run("timeout and guard");
+
+    // every context, by timeout and by barriers
+    watchdog_cycles = cycle + 80000;
+    sweep_contexts(0);
+    sweep_contexts(1);
+    sweep_contexts(2);
+    finish_run("every context");
   endtask
 
   // HOLD BUFFER FULL
@@ -944,6 +951,18 @@
     background_enable = 4'hF;
     run_cycles(400);
     finish_run("release");
+
+    // park still waiting when the marker leaves, on every context
+    watchdog_cycles = cycle + 120000;
+    for (int c = 0; c < num_contexts; c++) begin
+      park_pending_at_marker(c, 0, 2, 3);
+      if (c % 2 == 0) begin
+        park_pending_at_marker(c, 1, 0, 2);
+      end else begin
+        park_pending_at_marker(c, 2, 3, 1);
+      end
+    end
+    finish_run("park waiting at the marker");
   endtask
 
   task automatic send_barriers_except(input int h, input int pipe);
@@ -1072,6 +1091,11 @@
     run_cycles(1500);
     set_ready_mode(1, 90);
     finish_run("backpressure");
+
+    // descriptor queues filled to their depth
+    watchdog_cycles = cycle + 40000;
+    fill_descriptor_queues(6);
+    finish_run("descriptor queues");
   endtask
 
   // CORE RESET
