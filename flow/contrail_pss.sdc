@@ -39,10 +39,11 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # CASE ANALYSIS
-# Scan enable is a static mode pin: low in function, high while shifting
 if {$mode eq "func"} {
+  # Scan enable is a static mode pin, held low in function
   set_case_analysis 0 [get_ports scan_en]
 } else {
+  # Scan enable is held high while the chains shift
   set_case_analysis 1 [get_ports scan_en]
 }
 

@@ -9,7 +9,7 @@ set_wire_parasitics
 # DETAILED PLACEMENT AND SETUP REPAIR
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -30,6 +30,7 @@ set scan_area [master_area [[ord::get_db] findMaster $scan_flop_master]]
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
+set clock_gates 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -39,8 +40,20 @@ foreach inst [$block getInsts] {
     incr flops
   } else {
     set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[string match ICG* [$master getName]]} {
+      incr clock_gates
+    }
   }
 }
+
+# Scan replacement also adds the scan_en buffer tree
+set loads [expr {$flops + $clock_gates}]
+set tree_buffers 0
+while {$loads > $scan_enable_fanout} {
+  set loads [expr {($loads + $scan_enable_fanout - 1) / $scan_enable_fanout}]
+  incr tree_buffers $loads
+}
+set cell_area [expr {$cell_area + $tree_buffers * [master_area [[ord::get_db] findMaster $scan_enable_buffer]]}]
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [nearest [expr {sqrt($core_area / $aspect_ratio)}] 0.432]
 set core_height [nearest [expr {$core_width * $aspect_ratio}] 2.16]
@@ -77,7 +90,7 @@ proc macro_size {inst} {
 }
 
 # Pins sit on the left edge in R0, so MY turns them to face east
-proc place {inst x y orientation} {
+proc place_sram {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list [snap $x 0.432] [snap $y 2.16]] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
@@ -93,8 +106,8 @@ for {set pipe 0} {$pipe < 4} {incr pipe} {
   set band_centre [expr {$core_top - ($pipe + 0.5) * $core_height / 4}]
   set y [expr {$band_centre - $fifo_height / 2}]
   set x [expr {$core_left + $west_gap}]
-  place [lindex $pair 0] $x $y MY
-  place [lindex $pair 1] [expr {$x + $fifo_width + $fifo_channel}] $y R0
+  place_sram [lindex $pair 0] $x $y MY
+  place_sram [lindex $pair 1] [expr {$x + $fifo_width + $fifo_channel}] $y R0
 }
 set column_right [expr {$core_left + $west_gap + 2 * $fifo_width + $fifo_channel}]
 
@@ -107,7 +120,7 @@ if {[llength $template] != 1} {
 lassign [macro_size $template] template_width template_height
 set template_x [expr {$core_right - $east_strip - $template_width}]
 set template_y [expr {$core_top - $template_height}]
-place $template $template_x $template_y R0
+place_sram $template $template_x $template_y R0
 
 # Centre, the hold buffer as two mirrored pairs facing their channels, the link RAM between
 # the pairs facing west into the space that joins both channels
@@ -130,11 +143,11 @@ if {$hold_bottom < $core_bottom + $macro_halo || $hold_right > $core_right} {
   stage_error "the hold buffer does not fit in the centre of the core"
 }
 set north_bottom [expr {$hold_bottom + $bank_height + $hold_pair_gap}]
-place [lindex $banks 0] $hold_left $north_bottom MY
-place [lindex $banks 1] [expr {$hold_right - $bank_width}] $north_bottom R0
-place [lindex $banks 2] $hold_left $hold_bottom MY
-place [lindex $banks 3] [expr {$hold_right - $bank_width}] $hold_bottom R0
-place $link [expr {$hold_right - $link_width}] [expr {$hold_bottom + $bank_height + ($hold_pair_gap - $link_height) / 2}] R0
+place_sram [lindex $banks 0] $hold_left $north_bottom MY
+place_sram [lindex $banks 1] [expr {$hold_right - $bank_width}] $north_bottom R0
+place_sram [lindex $banks 2] $hold_left $hold_bottom MY
+place_sram [lindex $banks 3] [expr {$hold_right - $bank_width}] $hold_bottom R0
+place_sram $link [expr {$hold_right - $link_width}] [expr {$hold_bottom + $bank_height + ($hold_pair_gap - $link_height) / 2}] R0
 
 # KEEP-OUTS
 # A strip narrower than narrow_gap between a macro and the core edge would fill with logic that

@@ -14,6 +14,8 @@ global_placement -density $place_density
 stitch_scan_chains $build_dir/scan_chains.txt
 
 # ELECTRICAL REPAIR
+# Every port that switches gets a buffer of its own at its pin
+buffer_ports
 estimate_parasitics -placement
 repair_design
 report_design_area

@@ -50,10 +50,10 @@ puts "scan: $replaced flops replaced"
 # scan_en reaches every flop and clock gate. Left as one net of 32,000 pins it stalls the
 # resizer and the timing-driven placer, which rebuild its Steiner tree after each flop they
 # touch, and the resizer leaves it alone because case analysis holds it constant. It gets a
-# tree of BUFx4 with at most 32 loads a net, grouped in name order, so that each register
-# bank shares a buffer that the placer can put beside it.
-set tree_master [$db findMaster BUFx4_ASAP7_75t_R]
-set tree_fanout 32
+# tree of buffers with at most scan_enable_fanout loads a net, grouped in name order, so that
+# each register bank shares a buffer that the placer can put beside it.
+set tree_master [$db findMaster $scan_enable_buffer]
+set tree_fanout $scan_enable_fanout
 set loads {}
 foreach iterm [$scan_enable getITerms] {
   if {[$iterm isInputSignal]} {

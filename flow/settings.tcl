@@ -30,9 +30,10 @@ set vertical_pin_layers {M5 M7}
 # PLACEMENT
 set place_density 0.65
 set setup_margin 0
+# Share of the violating endpoints that setup repair works through, to bound its run time
+set repair_tns_percent 10
 
 # ROUTING
-set min_signal_layer M2
 set max_signal_layer M7
 set supply_only_layers {M8 M9}
 
@@ -40,3 +41,5 @@ set supply_only_layers {M8 M9}
 set scan_chains 16
 set axil_chain 15
 set synchronizer_first_stage {*first_stage*}
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 32
