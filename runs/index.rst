@@ -28,3 +28,11 @@ Runs
      - not run
      - not run
      - 14,730 placed
+   * - same, flow of commit aac1222 (place-16-contexts)
+     - detailed placement
+     - -85
+     - -92
+     - not run
+     - not run
+     - not run
+     - 14,574 placed

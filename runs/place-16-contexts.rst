@@ -55,5 +55,10 @@ and buffer the input ports; then read the egress match stage, whose pre-repair s
      - -93 ps
      - -116 ns
 
+A second run with the flow of commit aac1222 (the dont-use list passed so that synthesis honours it, a buffer tree on
+``scan_en``, setup repair bounded to 10% of the failing endpoints) gave WNS -85 ps and TNS -92 ns on 78,230 placed
+cells, 18% of them LVT and none SLVT. Its worst paths are the same ingress inputs, then the hold unit's draining
+signal fanning out to the four head registers, and the egress output clock-gate enable.
+
 Not run: clock tree, routing, hold and every later stage; the slacks above are with ideal clocks and estimated wire
 parasitics at SS only.

@@ -18,7 +18,7 @@ step yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup 28 ps, hold 8 ps | placed WNS -93 ps, TNS -116 ns (ideal clocks, estimated wires); not routed | place-16-contexts |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup 28 ps, hold 8 ps | placed WNS -85 ps, TNS -92 ns (ideal clocks, estimated wires); not routed | place-16-contexts (flow of commit aac1222) |
 | Hold at FF | met | not run | |
 | Egress throughput | 1000 beats per kcycle | 1000 (`egress_beats_per_kcycle`) | signoff bench |
 | Pass-through latency | at most 12 cycles | 7 (`pass_latency_cycles`) | signoff bench |
@@ -31,7 +31,7 @@ step yet.
 | Static IR drop | 3% per rail | not run | |
 | Cell list | no instance outside the approved list | synthesis and every stage use it; routed netlist not measured | |
 | SLVT share | at most 25% of instances | not measured (no routed netlist) | |
-| Mutants | 85% of 30, 70% of 20 in control | 20 of 30 caught | signoff mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 (bench of commit 8f6356f, before the release-pick fix) | signoff mutants |
 
 ## Status
 
@@ -48,10 +48,11 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or above:
 
-- Placed timing misses by 93 ps. The worst paths start at the pipe inputs, which reach the gearbox's write control
+- Placed timing misses by 85 ps. The worst paths start at the pipe inputs, which reach the gearbox's write control
   without an input register (runs/place-16-contexts.rst).
 - The block holds 72,265 cells against the planned 48,000, at the smallest context count the plan allows.
-- Mutants: 20 of 30 caught, below the 85% bar; the survivors are being answered with better bench tests.
+- No bench check yet that released contexts are served round-robin; the release pick favoured the lowest context
+  until commit 8f6356f, which no run could see.
 - Not yet built: clock trees, routing, GDS, the hand-off views and the whole sign-off run; the scan shift simulation,
   the four-state reset run, and the SLVT and cell-list measurement on the routed netlist. The design is not signed
   off. RTL freeze has not been declared.
