@@ -31,7 +31,7 @@ step yet.
 | Static IR drop | 3% per rail | not run | |
 | Cell list | no instance outside the approved list | synthesis and every stage use it; routed netlist not measured | |
 | SLVT share | at most 25% of instances | not measured (no routed netlist) | |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 (bench of commit 8f6356f, before the release-pick fix) | signoff mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 and 18 of 20 with the release-pick fix (26 of 30 before it) | signoff mutants, commit 8f6356f |
 
 ## Status
 
@@ -51,8 +51,8 @@ Open, each with its figure in `signoff/pending` or above:
 - Placed timing misses by 85 ps. The worst paths start at the pipe inputs, which reach the gearbox's write control
   without an input register (runs/place-16-contexts.rst).
 - The block holds 72,265 cells against the planned 48,000, at the smallest context count the plan allows.
-- No bench check yet that released contexts are served round-robin; the release pick favoured the lowest context
-  until commit 8f6356f, which no run could see.
+- Mutants: 25 of 30, below the 85% bar. The release pick favoured the lowest-numbered context until commit 8f6356f,
+  which no run could see, and the two survivors left there wait for a bench check of round-robin release order.
 - Not yet built: clock trees, routing, GDS, the hand-off views and the whole sign-off run; the scan shift simulation,
   the four-state reset run, and the SLVT and cell-list measurement on the routed netlist. The design is not signed
   off. RTL freeze has not been declared.
