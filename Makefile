@@ -371,21 +371,20 @@ signoff: full-signoff xcheck scan-sim check-cells
 full-signoff: $(OUT)/6_final.gds bumps views
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
 
-# Layout picture for the README, from the placed database
-image: $(OUT)/5_2_detail_place.odb
-	FLOW_BUILD=$(OUT) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/image.tcl
-	convert $(OUT)/5_place.png -resize 500x500 runs/placed.png
+# Layout picture for the README, from the latest database
+image: $(LATEST_ODB)
+	IMAGE_DB=$(LATEST_ODB) IMAGE_PNG=$(OUT)/layout.png QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/image.tcl
+	convert $(OUT)/layout.png -resize 500x500 runs/layout.png
 
 # CONTINUOUS INTEGRATION
 # The flow runs through detailed placement; every stage stops on an unconstrained endpoint, an unmatched
 # constraint, an illegal macro or an unconnected supply. Keep-outs are judged only once cells are legalized.
 
+# The function checks and the reset run need no layout, so they run beside the flow
 ci:
-	$(MAKE) --no-print-directory function
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory -j3 function place xcheck SIGNOFF_CORES=6 THREADS=8
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory faults
 	@echo "ci: function checks with coverage, flow through detailed placement, early sign-off, floorplan check, reset and scan simulations and fault tests passed"

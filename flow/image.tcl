@@ -1,6 +1,6 @@
-read_db $::env(FLOW_BUILD)/5_2_detail_place.odb
+read_db $::env(IMAGE_DB)
 
-# Cells and macros without the supply mesh, which would cover them
+# Cells, macros and signal wires without the supply mesh, which would cover them
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
@@ -8,5 +8,5 @@ gui::set_display_controls "Instances/Physical/*" visible false
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-gui::save_image $::env(FLOW_BUILD)/5_place.png 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}] 1200
+gui::save_image $::env(IMAGE_PNG) 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}] 1200
 exit

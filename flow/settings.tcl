@@ -68,8 +68,9 @@ set route_iterations 64
 set congestion_iterations 100
 
 # FILL
-# Decap cells carry M1 shapes that the routed M1 wires do not keep clear of, so only fillers go in
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Decap cells carry M1 shapes that the routed M1 wires do not keep clear of, so only fillers go in.
+# The filler placer keeps each threshold voltage's implant whole, so every flavour the flow uses needs its own.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # Drop analysis in the final report: the extraction rules' M8 and M9, the slow corner's supply
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3

@@ -60,3 +60,11 @@ Runs
      - 0 after five rounds
      - not run
      - 17,279
+   * - first routed pass, RTL of commit c1f2398 (route-full-pass)
+     - GDS and whole sign-off
+     - -141.5 (extracted)
+     - -227
+     - -1.3 ps at TT, -10.8 ps at FF
+     - 0
+     - 0 after detailed routing; none in 137 sampled windows outside the stock blocks' rules
+     - 17,504 (17,212 in sign-off's count)

@@ -33,6 +33,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the port answers OKAY or SLVERR only, so bit 0 of each response is always 0 (Contrail-PSS interface, section Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis0_tkeep[0]", "s_axis1_tkeep[0]", "s_axis2_tkeep[0]", "s_axis3_tkeep[0]"]
+reason = "every beat carries at least one byte and keep is contiguous from bit 0, so bit 0 is always set and the length comes from the upper bits (Contrail-PSS interface, section Packets)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]

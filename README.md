@@ -9,31 +9,34 @@ It is one flat block, `contrail_pss`, in ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V
 the foundry's yield-approved cell list. The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, and the design review in `doc/design_review.rst`.
 
-![Placed block](runs/placed.png)
+![Routed block](runs/layout.png)
 
 ## Targets and results
 
-The design figures are from commit c1f2398 (RTL) with the flow of commit c69a306, and the bench figures from
-commit ebaac55, unless a row says otherwise. Timing before routing uses estimated wires. The block is not signed
-off: the first full pass has not reached a routed database, so no row below is a sign-off figure.
+The design figures are from the first routed pass (runs/route-full-pass.rst): the RTL of commit c1f2398, placed
+and clock-tree built with the flow of commit c69a306, and routed, filled and signed off with the flow of the commit
+that adds that record. Sign-off figures come from its whole `signoff` run (runs/signoff.csv). The block is not
+signed off: that run ends in SIGNOFF FAIL only because its old pending rows no longer matched, and its open items
+are the rows of `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup 28 ps, hold 8 ps | placed WNS -95 ps, TNS -25 ns (ideal clocks); after the clock tree WNS -150 ps, TNS -251 ns; at global route -162 ps before repair; not detail-routed | place-registered-inputs, route-first-pass |
-| Hold at FF | met | +2.2 ps at FF and +12.7 ps at SS after the clock tree, with 11,075 hold buffers; not routed | route-first-pass |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup 28 ps, hold 8 ps | routed WNS -141.5 ps, TNS -227.5 ns (4,439 of 50,744 endpoints); placed WNS -95 ps with ideal clocks | signoff slack, route-full-pass; place-registered-inputs |
+| Hold at FF | met | -10.8 ps at FF (32 endpoints) and -1.3 ps at TT (3), all on scan-in pins; met at SS | signoff slack |
 | Egress throughput | 1000 beats per kcycle | 1000 (`egress_beats_per_kcycle`) | signoff bench |
 | Pass-through latency | at most 12 cycles | 8 (`pass_latency_cycles`) | signoff bench |
 | End-marker latency | at most 10 cycles | 10 (`end_marker_latency_cycles`) | signoff bench |
 | Size | about 48,000 cells, 14 SRAM macros | 73,778 cells (23,753 flops) at 16 contexts, 14 macros | signoff size |
-| Starting utilization | 56% | 56.0% after scan replacement, 58% placed, 61% after the clock tree | place-registered-inputs |
+| Starting utilization | 56% | 56.0% after scan replacement, 58% placed, 61% after the clock tree, 62% routed | place-registered-inputs, route-full-pass |
 | Outline | rectangle 1.4:1 | core 208.224 x 291.600 um (1.400:1), die 216.864 x 300.240 um | place-registered-inputs |
 | Edges, layers | pipes west, egress east, control south; signals M1 to M7 | floorplan check passes | `make check-floorplan` |
-| Scan | 16 chains, shift at 100 MHz | 15 `clk` chains of 1,576 or 1,577 flops and one `axil_clk` chain of 103; every chain shifts in simulation of the placed netlist | `make scan-sim` |
-| Clock trees | both clocks at one mean latency | `clk` 493 ps mean insertion and 108 ps skew at SS; `axil_clk` mean within 16 ps of it at SS, TT and FF | route-first-pass |
+| Scan | 16 chains, shift at 100 MHz | 15 `clk` chains of 1,576 or 1,577 flops and one `axil_clk` chain of 103; every chain shifts in simulation of the routed netlist; the scan-enable tree breaks the slew limit (1.68 ns) | `make scan-sim`, signoff electrical |
+| Clock trees | both clocks at one mean latency | routed: `clk` 511 ps mean insertion and 160 ps skew at SS; `axil_clk` mean 12, 28 and 35 ps early at SS, TT and FF; clock slew over 60 ps on 60 pins at TT | `make signoff` clock report, signoff clocks |
 | Reset | no control output unknown after reset | none unknown after both resets and each alone (four-state run) | `make xcheck` |
-| Static IR drop | 3% per rail | not run (no routed database) | |
-| Cell list | no instance outside the approved list | every placed instance on the list; routed netlist not measured | `make check-cells` on the placed database |
-| SLVT share | at most 25% of instances | 0% placed (the flow uses RVT and LVT); routed netlist not measured | `make check-cells` on the placed database |
+| Static IR drop | 3% per rail | VDD 7.23%, VSS 5.76% | signoff ir |
+| Cell list | no instance outside the approved list | every one of 98,384 routed logic instances on the list | `make check-cells` on the routed database |
+| SLVT share | at most 25% of instances | 0% of the routed instances (the flow uses RVT and LVT) | `make check-cells` on the routed database |
+| Layers | signals on M2 to M7, supply only on M8 and M9 | routed without violations; DRC and LVS find nothing beyond the stock blocks' rules | signoff routing, drc, lvs |
 | Coverage | 90% of lines and branches | 100% of 927 lines and 399 branches | signoff coverage, commit ebaac55 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | signoff mutants, commit ebaac55 |
 
@@ -49,20 +52,22 @@ Closed:
   each unit has its own copy of the last reset stage.
 - The self-checking testbench: all twelve runs pass under `signoff`, with full line and branch coverage and the
   mutant bars met.
-- The flow from synthesis through floorplan, power grid, scan, placement, clock trees and global routing, with the
-  approved cell list at every step; the detailed route, fill, GDS and view stages are written.
+- The flow from synthesis to GDS and the hand-off views, with the approved cell list at every step. The first
+  routed pass routes without a violation, and its whole `signoff` run passes gate simulation, equivalence,
+  crossings, placement, macros, grid, routing, antennas, power, DRC, LVS, corners and parasitics.
 - The project's own checks, each with a fault test: the four-state reset run, the scan shift simulation, the cell
-  list and SLVT check, and the clock insertion and skew report.
+  list and SLVT check, and the clock insertion and skew report. The last three pass on the routed database.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- Global routing of the first full pass overflowed on M4 and M6 beside the hold-buffer SRAMs. With M6 kept whole
-  it routes without overflow (runs/route-first-pass.rst), but detailed routing has not been run to its end (39,724 violations after its first pass), so no routed
-  database, GDS or whole sign-off run exists yet. The design is not signed off.
-- Placed timing misses by 95 ps on the egress early-match compare, and by 150 ps after the clock tree on the
-  gearboxes' clock-gate enables.
+- Setup misses by 141.5 ps at SS on the routed block, at the gearbox lane clock-gate enables and the egress
+  early-match compare. Both need RTL changes, so RTL freeze has not been declared.
+- Hold misses by 10.8 ps at FF on 32 scan-in pins, and no hold repair runs on the routed database yet.
+- The scan-enable buffer tree breaks the slew limit, because the flow's constraints hold `scan_en` by case
+  analysis while the resizer works.
+- Static IR drop is 7.2% on VDD and 5.8% on VSS against 3%.
+- Clock slew at TT is over 60 ps on 60 register clock pins.
 - The block holds 73,778 cells against the planned 48,000, at the smallest context count the plan allows.
-- RTL freeze has not been declared.
 
 The level is flat, so there is no separate flat-timing script.
 
