@@ -78,6 +78,15 @@ proc set_wire_parasitics {} {
   source $platform_dir/setRC.tcl
 }
 
+# The constraints hold scan_en by case analysis, which hides its buffer tree from the resizer, so the
+# electrical repair runs with it free. The flow times the functional mode only.
+proc repair_electrical {} {
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  repair_design
+  set_case_analysis 0 $scan_enable
+}
+
 # A constraint that matches nothing only warns in OpenSTA, so every warning stops the stage
 proc read_constraints {} {
   global sdc_file

@@ -17,7 +17,7 @@ stitch_scan_chains $build_dir/scan_chains.txt
 # Every port that switches gets a buffer of its own at its pin
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_electrical
 report_design_area
 global_connect
 

@@ -47,7 +47,7 @@ check_overflow $build_dir/reports/5_4_congestion.rpt
 
 # REPAIR WITH ROUTED WIRES
 estimate_parasitics -global_routing
-repair_design
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_4_congestion_repair_design.rpt

@@ -119,8 +119,10 @@ Causes and next steps
 
 - Setup: the gearbox lane clock-gate enables (gates clocked about 250 ps before their registers, enables through
   about 800 ps of entry-select logic) and the egress early-match compare. Both are RTL changes.
-- Scan-enable slew: the flow's constraints hold ``scan_en`` by case analysis, so the resizer never repairs its
-  buffer tree. The flow must leave it free while repairing.
+- Scan-enable slew: the flow's constraints hold ``scan_en`` by case analysis, so the resizer never repaired its
+  buffer tree. The electrical repair after global placement and on routed wires now runs with ``scan_en`` free.
+  On the clock-tree database of this pass that took 406 tree buffers with an input slew over 320 ps to none
+  (worst 1.72 ns to 0.31 ns), with 136 buffers; the routed database predates the change.
 - Hold at FF and TT: a hold repair on the routed database (ECO stage) is still to be written.
 - IR drop: the worst points are a clock buffer near the east edge and a clock delay buffer in the west half. The
   grid between the M8 and M9 straps and the rails is not yet sized to the drop.

@@ -63,8 +63,8 @@ Open, each with its figure in `signoff/pending` or above:
 - Setup misses by 141.5 ps at SS on the routed block, at the gearbox lane clock-gate enables and the egress
   early-match compare. Both need RTL changes, so RTL freeze has not been declared.
 - Hold misses by 10.8 ps at FF on 32 scan-in pins, and no hold repair runs on the routed database yet.
-- The scan-enable buffer tree breaks the slew limit, because the flow's constraints hold `scan_en` by case
-  analysis while the resizer works.
+- The scan-enable buffer tree breaks the slew limit on the routed database, because the flow's constraints held
+  `scan_en` by case analysis while the resizer worked. The flow now repairs with it free; not yet routed.
 - Static IR drop is 7.2% on VDD and 5.8% on VSS against 3%.
 - Clock slew at TT is over 60 ps on 60 register clock pins.
 - The block holds 73,778 cells against the planned 48,000, at the smallest context count the plan allows.
