@@ -121,11 +121,14 @@ endef
 cts: $(OUT)/5_3_cts.odb
 
 $(OUT)/cts.hash: $(OUT)/5_2_detail_place.odb FORCE
-	$(call hash_stamp,$@,$(OUT)/5_2_detail_place.odb flow/cts.tcl scripts/clock_report.tcl $(STAGE_COMMON))
+	$(call hash_stamp,$@,$(OUT)/5_2_detail_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_stitch.tcl scripts/clock_report.tcl $(STAGE_COMMON))
 
 $(OUT)/5_3_cts.odb: $(OUT)/cts.hash
 	$(call run_stage,flow/cts.tcl,5_3_cts,$(THREADS))
 	$(call clock_report,$@,,5_3_cts_clock)
+
+# The stage orders the chains again and writes their list beside its database
+$(OUT)/5_3_scan_chains.txt: $(OUT)/5_3_cts.odb
 
 route: $(OUT)/5_5_detail_route.odb
 
@@ -290,7 +293,7 @@ fault-scan-sim:
 	rm -rf $(FAULTS)/scan && mkdir -p $(FAULTS)/scan
 	FAULT_DB=$(SCAN_DB) FAULT_CHAINS=$(SCAN_CHAINS) FAULT_OUT=$(FAULTS)/scan/chain_skip.odb \
 	  $(OPENROAD) -threads $(LIGHT_THREADS) tests/faults/scan_chain_skip.tcl > $(FAULTS)/scan/fault.log 2>&1
-	! $(MAKE) --no-print-directory scan-sim SCAN_DB=$(FAULTS)/scan/chain_skip.odb CHECKS=$(FAULTS)/scan > $(FAULTS)/scan/run.log 2>&1
+	! $(MAKE) --no-print-directory scan-sim SCAN_DB=$(FAULTS)/scan/chain_skip.odb SCAN_CHAINS=$(SCAN_CHAINS) CHECKS=$(FAULTS)/scan > $(FAULTS)/scan/run.log 2>&1
 	grep -q "^scan_shift: FAIL chain 7:" $(FAULTS)/scan/run.log
 	test $$(grep -c "^scan_shift: PASS chain" $(FAULTS)/scan/run.log) -eq 15
 	@echo "fault-scan-sim: chain 7 found broken"
@@ -346,7 +349,10 @@ CHECKS := $(BUILD)/checks
 FINAL_ODB := $(OUT)/6_final.odb
 LATEST_ODB := $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(PLACED_ODB))
 SCAN_DB := $(LATEST_ODB)
-SCAN_CHAINS := $(OUT)/scan_chains.txt
+# The chains are stitched after global placement and ordered again after the clock tree, so a
+# database from the tree on goes with the later list
+PLACED_STAGES := 5_1_global_place.odb 5_2_legal.odb 5_2_detail_place.odb
+SCAN_CHAINS := $(OUT)/$(if $(filter $(PLACED_STAGES),$(notdir $(SCAN_DB))),scan_chains.txt,5_3_scan_chains.txt)
 CELL_CHECK_DB := $(FINAL_ODB)
 CLOCK_DB := $(FINAL_ODB)
 CLOCK_SPEF := $(OUT)/6_final.spef
@@ -368,7 +374,7 @@ xcheck:
 # Shift through every chain of the netlist written from the database. Cells are modelled from
 # their Liberty functions, clock gates by the project's model. Verilator compiles the netlist
 # without optimization, which saves a minute of build for a shift that runs in under a second.
-scan-sim: $(SCAN_DB)
+scan-sim: $(SCAN_DB) $(SCAN_CHAINS)
 	rm -rf $(CHECKS)/scan && mkdir -p $(CHECKS)/scan
 	@test -n "$(SCAN_LIBS)" || { echo "scan-sim: no Liberty for $(CELL_VT) in $(PLATFORM_DIR)"; false; }
 	SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_GATE_MODEL=rtl/models/ICGx1_ASAP7_75t_R.v SCAN_OUT=$(CHECKS)/scan \

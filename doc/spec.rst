@@ -412,12 +412,22 @@ buffers. SLVT is used only where timing needs it, and the routed netlist keeps i
 Test
 ----
 
-Sixteen scan chains of SDFH flops, stitched by location after global placement. Fifteen carry the ``clk`` flops,
-balanced, and the sixteenth carries the ``axil_clk`` flops. The order snakes up and down columns from west to east, so
-each chain spans the die's height, and each chain ends on its flop nearest the south edge, where the scan ports are.
-A chain never mixes clocks without a lockup latch and never ends on a synchronizer's first stage. SDFH has only an inverted output, so a chain inverts at such a flop and the
-shift simulation accounts for it. Scan insertion is our own OpenDB script because the flow's ``scan_replace`` fails on
-this kit. The SRAMs are not on chains.
+Sixteen scan chains of SDFH flops. Fifteen carry the ``clk`` flops, balanced, and the sixteenth carries the
+``axil_clk`` flops. After global placement they are stitched by location, in an order that snakes up and down
+columns from west to east. Once the clock tree is built they are ordered again by clock leaf. The flops of one leaf
+stand together in location order, the leaves of one clock gate stand together, and the gates that hang on one leaf
+of the main tree stand together. A shift path has almost no delay of its own, so wherever it joins two leaves it
+must cover their skew with hold buffers, and the second order leaves such a join only between groups. A hop longer
+than 20 um, to the next flop or to the ``scan_out`` path, gets a buffer beside its launching flop, so that its wire
+does not load the flop's functional paths.
+
+Each chain ends on its flop nearest the south edge, where the scan ports are, and after the tree it starts from
+whichever end of its share is nearer its ``scan_in`` port. A chain never mixes clocks without a lockup latch and
+never ends on a synchronizer's first stage. SDFH has only an inverted output, so a chain inverts at such a flop and
+the shift simulation accounts for it. The chain list of a database up to placement is
+``build/contrail_pss/scan_chains.txt``, and from the clock tree on ``build/contrail_pss/5_3_scan_chains.txt``.
+Scan insertion is our own OpenDB script because the flow's ``scan_replace`` fails on this kit. The SRAMs are not on
+chains.
 
 Verification
 ------------

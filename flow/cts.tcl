@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir scan_order.tcl]
 
 read_corner_libraries $repair_corners
 read_db $build_dir/5_2_detail_place.odb
@@ -467,6 +468,9 @@ detailed_placement
 estimate_parasitics -placement
 puts "axil_clk root: $chain buffers of $root_delay_buffer, gap by corner now [latency_gaps] ps"
 
+# SCAN ORDER
+order_scan_chains $build_dir/5_3_scan_chains.txt
+detailed_placement
 write_db $build_dir/5_3_tree.odb
 
 # TIMING REPAIR

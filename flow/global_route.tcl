@@ -39,6 +39,15 @@ proc check_overflow {report} {
   }
 }
 
+# Legalizes the cells that a repair moved or added and routes their nets again
+proc legalize_and_reroute {name} {
+  global build_dir
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_4_congestion_$name.rpt
+  check_overflow $build_dir/reports/5_4_congestion_$name.rpt
+}
+
 pin_access
 file delete {*}[glob -nocomplain $build_dir/reports/5_4_congestion*.rpt]
 global_route -congestion_report_file $build_dir/reports/5_4_congestion.rpt -verbose \
@@ -89,12 +98,29 @@ proc hold_buffer_rounds {margin} {
 }
 
 # REPAIR WITH ROUTED WIRES
-estimate_parasitics -global_routing
-repair_electrical
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_4_congestion_repair_design.rpt
-check_overflow $build_dir/reports/5_4_congestion_repair_design.rpt
+# repair_design counts a net by the timer's slew but buffers it on its own Steiner estimate. With the
+# platform's layer values it left 161 pins over on the wires it had judged, and the extraction read
+# those nets 30% heavier still (electrical-release). It works on the extracted capacitance per layer
+# with a margin; timing repair and the hold rounds keep the platform's values, against which their
+# margins were set.
+proc repair_routed_electrical {} {
+  global route_layer_rc route_signal_rc route_slew_margin route_cap_margin clock_wire_layer
+  foreach {layer resistance capacitance} $route_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  set_wire_rc -signal -resistance [lindex $route_signal_rc 0] -capacitance [lindex $route_signal_rc 1]
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -global_routing
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  set_case_analysis 0 $scan_enable
+  set_wire_parasitics
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+repair_routed_electrical
+legalize_and_reroute repair_design
 
 # SETUP ON ROUTED WIRES
 # With the global route as the parasitics source, each move of the resizer reroutes the whole design, and
@@ -117,16 +143,17 @@ foreach corner [dict keys $repair_corners] {
 }
 puts "setup on routed wires: parasitics from $route_spefs"
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_4_congestion_repair_setup.rpt
-check_overflow $build_dir/reports/5_4_congestion_repair_setup.rpt
+legalize_and_reroute repair_setup
 
 hold_buffer_rounds $route_hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_4_congestion_repair_timing.rpt
-check_overflow $build_dir/reports/5_4_congestion_repair_timing.rpt
+legalize_and_reroute hold
+
+# The hold buffers and the reroutes around them leave new slew misses, and their repair costs some
+# hold again, so both run once more (electrical-release)
+repair_routed_electrical
+legalize_and_reroute repair_again
+hold_buffer_rounds $route_hold_margin
+legalize_and_reroute hold_again
 check_placement -verbose
 global_connect
 

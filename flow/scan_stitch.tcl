@@ -33,21 +33,26 @@ proc clock_root {net} {
   stage_error "clock of net $start is more than 32 cells deep"
 }
 
-# Flops in snake order over columns of band_width um, west to east, up the first column and down
-# the next, so that each chain's share of the order spans the die's height and reaches the south edge,
-# where the scan ports are
-proc snake_order {flops band_width} {
+# Items in snake order over columns of band_width um, west to east, up the first column and down
+# the next. Each item is a location in DBU followed by what is returned.
+proc snake_sort {items band_width} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set keyed {}
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
+  foreach item $items {
+    lassign $item x y value
     set band [expr {int($x / ($band_width * $dbu))}]
     set along [expr {$band % 2 == 0 ? $y : -$y}]
-    lappend keyed [list $band $along $flop]
+    lappend keyed [list $band $along $value]
   }
-  set sorted [lsort -integer -index 1 $keyed]
+  set sorted [lsort -real -index 1 $keyed]
   set sorted [lsort -integer -index 0 $sorted]
   return [lmap item $sorted {lindex $item 2}]
+}
+
+# Flops in snake order, so that each chain's share of the order spans the die's height and reaches
+# the south edge, where the scan ports are
+proc snake_order {flops band_width} {
+  return [snake_sort [lmap flop $flops {list {*}[$flop getLocation] $flop}] $band_width]
 }
 
 # A chain ends on its flop nearest the south edge, which keeps the functional-mode path from that flop
@@ -78,6 +83,18 @@ proc output_net {flop} {
   return [[$flop findITerm QN] getNet]
 }
 
+# Each flop's scan input takes the output net of the flop before it, the first flop's takes previous,
+# and the last flop's output net is returned
+proc connect_scan_inputs {previous chain} {
+  foreach flop $chain {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [output_net $flop]
+  }
+  return $previous
+}
+
 proc stitch_chain {index chain} {
   set block [ord::get_db_block]
   set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -85,13 +102,7 @@ proc stitch_chain {index chain} {
     set scan_in [odb::dbNet_create $block "scan_in\[$index\]"]
     [$block findBTerm "scan_in\[$index\]"] connect $scan_in
   }
-  set previous $scan_in
-  foreach flop $chain {
-    set scan_input [$flop findITerm SI]
-    $scan_input disconnect
-    $scan_input connect $previous
-    set previous [output_net $flop]
-  }
+  set previous [connect_scan_inputs $scan_in $chain]
 
   # The port keeps its output buffer, which now listens to the last flop
   set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
@@ -109,14 +120,12 @@ proc stitch_chain {index chain} {
   $buffer_input connect $previous
 }
 
-# Chains 0 to 14 share the clk flops evenly by placed location and chain 15 takes the axil_clk
-# flops, so no chain changes clock and none needs a lockup latch
-proc stitch_scan_chains {chain_file} {
-  global scan_chains axil_chain clock_roots
-  set block [ord::get_db_block]
+# Scan flops by the clock port that reaches them: a dict of clk and axil_clk
+proc scan_flops_by_clock {} {
+  global clock_roots
   set clock_roots [dict create]
   set domains [dict create clk {} axil_clk {}]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
@@ -126,8 +135,13 @@ proc stitch_scan_chains {chain_file} {
     }
     dict lappend domains $root $inst
   }
+  return $domains
+}
 
-  set core_order [snake_order [dict get $domains clk] 5.4]
+# Chains 0 to 14 share the clk order evenly and chain 15 takes the axil_clk order, so no chain
+# changes clock and none needs a lockup latch
+proc balanced_chains {core_order axil_order} {
+  global scan_chains axil_chain
   set core_chains [expr {$scan_chains - 1}]
   set count [llength $core_order]
   set chains {}
@@ -136,21 +150,35 @@ proc stitch_scan_chains {chain_file} {
     set last [expr {($chain + 1) * $count / $core_chains - 1}]
     lappend chains [fix_chain_end [lrange $core_order $first $last]]
   }
-  set chains [linsert $chains $axil_chain [fix_chain_end [snake_order [dict get $domains axil_clk] 5.4]]]
+  return [linsert $chains $axil_chain [fix_chain_end $axil_order]]
+}
 
+proc write_chain_list {chain_file chains} {
   set channel [open $chain_file w]
-  for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set flops [lindex $chains $chain]
-    stitch_chain $chain $flops
-    puts "scan: chain $chain holds [llength $flops] flops"
+  set index 0
+  foreach flops $chains {
+    puts "scan: chain $index holds [llength $flops] flops"
     foreach flop $flops {
-      puts $channel "$chain [$flop getName]"
+      puts $channel "$index [$flop getName]"
     }
+    incr index
   }
   close $channel
+}
+
+# Chains by placed location
+proc stitch_scan_chains {chain_file} {
+  set domains [scan_flops_by_clock]
+  set chains [balanced_chains [snake_order [dict get $domains clk] 5.4] [snake_order [dict get $domains axil_clk] 5.4]]
+  set index 0
+  foreach flops $chains {
+    stitch_chain $index $flops
+    incr index
+  }
+  write_chain_list $chain_file $chains
 
   # Tie cells left without a load go, with their nets
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
       continue
     }

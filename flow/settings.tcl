@@ -81,6 +81,21 @@ set route_iterations 64
 # With M6 free the overflow cleared in 14 rounds
 set congestion_iterations 100
 
+# Electrical repair at global routing reads the wires with the platform's resistance and the release
+# run's extracted capacitance per layer (kohm/um, fF/um), with margins in percent. With the platform's
+# capacitance the estimate found 186 pins over the slew limit where the extracted wires gave 1,488.
+set route_layer_rc {
+  M2 0.0462311 0.160
+  M3 0.0363251 0.182
+  M4 0.0203083 0.206
+  M5 0.0193005 0.206
+  M6 0.0118619 0.196
+  M7 0.0125311 0.219
+}
+set route_signal_rc {0.0323151 0.194}
+set route_slew_margin 15
+set route_cap_margin 15
+
 # FILL
 # Decap cells carry M1 shapes that the routed M1 wires do not keep clear of, so only fillers go in.
 # The filler placer keeps each threshold voltage's implant whole, so every flavour the flow uses needs its own.

@@ -140,3 +140,11 @@ Runs
      - 0
      - not run
      - 38,644 design area after global routing
+   * - scan chains ordered again by clock leaf, commit c6112ba, on the gate-copy tree before repair (scan-order)
+     - clock tree, setup and hold repair only
+     - -56.1
+     - -41.6
+     - 6,574 buffers against 9,763 with the location order; +9.6 ps at FF
+     - not run
+     - not run
+     - 36,259 design area after the tree
