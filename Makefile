@@ -512,12 +512,13 @@ full-signoff:
 # Layout picture for the README, from the latest database
 image: $(LATEST_ODB)
 	IMAGE_DB=$(LATEST_ODB) IMAGE_PNG=$(OUT)/layout.png QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/image.tcl
+	convert $(OUT)/layout.png -resize 500x500 runs/layout.png
 
 # The clock tree over the floorplan, from the tree stage's database
 .PHONY: clock-image
 clock-image: $(OUT)/5_3_cts.odb
 	IMAGE_DB=$(OUT)/5_3_cts.odb IMAGE_PNG=$(OUT)/clock_tree.png QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/clock_image.tcl
-	convert $(OUT)/layout.png -resize 500x500 runs/layout.png
+	convert $(OUT)/clock_tree.png -resize 900x runs/clock-tree.png
 
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement; every stage stops on an unconstrained endpoint, an unmatched
