@@ -1,10 +1,9 @@
 Contrail-PSS interface
 ======================
 
-Contrail-PSS sits between the four lookup pipes of one 400 GbE port and its egress. It forwards downlink packets,
-parks the packets of a session whose tunnel is being switched, sends the GTP-U end marker on the old tunnel once
-every pipe has delivered its barrier, and then releases the parked packets in order. This note gives what is seen
-at the ports and registers, fully enough to verify the block from it.
+Contrail-PSS sits between the four lookup pipes of one 400 GbE port and its egress. It forwards downlink packets and
+parks the packets of a session whose tunnel is being switched. Once all pipes have delivered their barriers, it sends
+the GTP-U end marker on the old tunnel and then releases the parked packets in order.
 
 Ports
 -----
@@ -96,26 +95,25 @@ Ports
 Packets
 -------
 
-An ingress packet is a sequence of 128-bit beats ending with ``tlast``. Every beat but the last has all 16 bytes
-valid, and the last has ``tkeep`` contiguous from bit 0. A packet is 1 to 4,096 bytes long. ``tuser`` is read on the
-first beat only: bit 24 marks a barrier, bits [23:16] carry the rule version and bits [15:0] the FAR index. A barrier
-is a single beat with ``tlast`` set. It carries the FAR and the new version of a handover, and its data bytes are
-ignored.
+An ingress packet is a sequence of 128-bit beats ending with ``tlast``. All beats but the last have 16 valid bytes,
+and the last has ``tkeep`` contiguous from bit 0. A packet is 1 to 4,096 bytes long. ``tuser`` is read on the first
+beat only. Bit 24 marks a barrier, bits [23:16] carry the rule version and bits [15:0] the FAR index. A barrier is a
+single beat with ``tlast`` set. It carries the FAR and the new version of a handover, and its data bytes are ignored.
 
-On the egress, four ingress beats make one 512-bit beat: ingress beat k of a word is placed in bits
-[128k+127:128k]. A packet of B bytes leaves in ceil(B/64) beats with ``m_axis_tkeep`` all ones except on the last
-beat, which has B mod 64 ones (64 when B is a multiple of 64). The block never interleaves packets on the egress.
-``m_axis_tvalid`` can fall inside a packet that is cut through (see below), and ``m_axis_tdata`` is only meaningful
-while ``m_axis_tvalid`` is high. The egress follows AXI4-Stream: once ``m_axis_tvalid`` is high it stays high with
-the same beat until ``m_axis_tready`` is seen high.
+On the egress, four ingress beats make one 512-bit beat, and ingress beat k of a word is placed in bits
+[128k+127:128k]. A packet of B bytes leaves in ceil(B/64) beats. ``m_axis_tkeep`` is all ones except on the last beat,
+which has B mod 64 ones (64 when B is a multiple of 64). Packets are not interleaved on the egress. ``m_axis_tvalid``
+can fall inside a packet that is cut through (see Handover), and ``m_axis_tdata`` is only meaningful while
+``m_axis_tvalid`` is high. As AXI4-Stream requires, a beat stays on the egress with ``m_axis_tvalid`` high until
+``m_axis_tready`` is seen high.
 
 Handover
 --------
 
-Software prepares a handover by creating a context: the FAR, its old and new rule version, the IP version of the old
-tunnel, the old TEID and a template of the old tunnel's outer headers. The create answers OKAY once the end marker has
-been built and the context matches the FAR. Only then may the lookup stage stamp the new version and inject the
-barriers, one into every pipe. A context holds one of these states, readable in ``CTX_STATUS``:
+Software prepares a handover by creating a context with the FAR, its old and new rule version, the IP version of the
+old tunnel, the old TEID and a template of the outer headers of the old tunnel. The create answers OKAY once the end
+marker has been built and the context matches the FAR. Only then may the lookup stage stamp the new version and inject
+the barriers, one into each pipe. A context is in one of the following states, readable in ``CTX_STATUS``.
 
 .. list-table::
    :header-rows: 1
@@ -144,39 +142,39 @@ barriers, one into every pipe. A context holds one of these states, readable in 
 
 A context matches its FAR in WAITING, DUE and RELEASING. A packet at the head of a pipe is handled as follows.
 
-#. A packet whose FAR matches no context, or that carries the context's old version, is forwarded. A packet with a
-   version that is neither old nor new is forwarded and counted in ``UNKNOWN_VERSION``.
+#. A packet whose FAR matches no context, or that carries the old version of its context, is forwarded. A packet with
+   a version that is neither old nor new is forwarded and counted in ``UNKNOWN_VERSION``.
 #. A new-version packet whose context is WAITING or DUE is parked in the hold buffer and counted in ``PARKED``. In
-   RELEASING it waits at the head of its pipe until the context has released every parked packet and closed, and is
-   then forwarded. So once the end marker has left no new packet joins the queue, and the queue drains.
-#. A barrier whose FAR matches a WAITING context and whose version equals the context's new version sets the
-   context's bit for that pipe. Any other barrier is dropped and counted in ``STRAY_BARRIERS``, among them a late
-   barrier of an earlier handover of the same FAR. A barrier never takes an egress beat.
-#. When all four bits are set the context becomes DUE. A WAITING context whose timeout expires becomes DUE too, with
+   RELEASING it waits at the head of its pipe until the context has released all parked packets and closed, and is
+   then forwarded. Once the end marker has left, no new packet joins the queue, and the queue drains.
+#. A barrier whose FAR matches a WAITING context and whose version equals the new version of that context sets the bit
+   of its pipe in the context. Any other barrier is dropped and counted in ``STRAY_BARRIERS``, including a late
+   barrier of an earlier handover of the same FAR. A barrier takes no egress beat.
+#. When all four bits are set, the context becomes DUE. A WAITING context whose timeout expires also becomes DUE, with
    its timed-out flag set, and is counted in ``TIMEOUTS``.
-#. A DUE context's end marker is sent, counted in ``MARKERS``, and the context becomes RELEASING. Its parked packets
-   then leave, one whole packet at a time, counted in ``RELEASED``. When none is left the context enters GUARD and
-   stops matching. After the guard interval it becomes IDLE.
+#. The end marker of a DUE context is sent and counted in ``MARKERS``, and the context becomes RELEASING. Its parked
+   packets then leave one whole packet at a time and are counted in ``RELEASED``. When none is left, the context
+   enters GUARD and stops matching. After the guard interval it becomes IDLE.
 #. A packet that finds the hold buffer full while being parked is dropped whole and counted in ``DROPPED``.
 
-The order seen on the egress is therefore, for each FAR under handover: every old-version packet delivered before
-the barriers, then the end marker, then the parked new-version packets in the order they arrived on each pipe, then
-the later new-version packets. Packets of one FAR on one pipe never overtake each other. Between pipes, and between
-sessions, the order is free.
+For each FAR under handover, the egress therefore carries the old-version packets delivered before the barriers, then
+the end marker, then the parked new-version packets in the order they arrived on each pipe, and then the later
+new-version packets. Packets of one FAR on one pipe keep their order. Between pipes, and between sessions, the order
+is free.
 
-Where several sources are ready at a packet boundary the egress takes the end marker first, then a parked packet
+Where several sources are ready at a packet boundary, the egress takes the end marker first, then a parked packet
 being released (round-robin over releasing contexts), then a pipe packet (round-robin over pipes). End markers made
 due by barriers go ahead of those made due by timeouts. A pipe packet is normally sent once all of it has arrived.
-When nothing else is waiting, or when a pipe's buffer is full, the oldest incomplete packet is cut through: it is
-started before its last beat has arrived and ``m_axis_tvalid`` can fall inside it. While an end marker is due the
+When nothing else is waiting, or when a pipe's buffer is full, the oldest incomplete packet is cut through. It is
+started before its last beat has arrived, and ``m_axis_tvalid`` can fall inside it. While an end marker is due, the
 egress starts only complete packets and cuts nothing through.
 
 End marker
 ----------
 
 The end marker is a one-beat GTP-U packet on the old tunnel, built from the 64-byte template when the context is
-created. The template holds the outer headers as they go on the wire, starting with the IP header, byte 0 first.
-The block writes these fields and keeps every other byte of the template. Multi-byte fields are in network order.
+created. The template holds the outer headers as they go on the wire, starting with the IP header, byte 0 first. The
+block writes the fields below and keeps the other bytes of the template. Multi-byte fields are in network order.
 
 .. list-table::
    :header-rows: 1
@@ -210,19 +208,50 @@ The block writes these fields and keeps every other byte of the template. Multi-
      - 56-63 = 0
 
 Checksums are the ones-complement of the ones-complement sum of 16-bit big-endian words, computed with the checksum
-field taken as zero. The IPv6 pseudo-header is the source address (bytes 8-23), the destination address
-(bytes 24-39), the UDP length 16 and the next-header value 17. An IPv6 UDP checksum that computes to zero is sent as
-0xFFFF. ``m_axis_tkeep`` has 36 or 56 ones and ``m_axis_tlast`` is set.
+field taken as zero. The IPv6 pseudo-header is the source address (bytes 8-23), the destination address (bytes 24-39),
+the UDP length 16 and the next-header value 17. An IPv6 UDP checksum that computes to zero is sent as 0xFFFF.
+``m_axis_tkeep`` has 36 or 56 ones and ``m_axis_tlast`` is set.
+
+Latency
+-------
+
+A beat leaves the block in the cycle in which ``m_axis_tvalid`` is first high with it. Latency is counted in ``clk``
+cycles from the cycle of the reference handshake to that cycle, with ``m_axis_tready`` held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency
+     - From
+     - To
+     - Limit
+   * - Pass-through, on an idle block, for any length
+     - the handshake of the first ingress beat of a packet
+     - the first egress beat of that packet
+     - at most 12 cycles (the design gives 8 or less)
+   * - End marker
+     - the cycle in which the last barrier of a handover reaches the egress head
+     - the marker
+     - at most 10 cycles
+
+A barrier reaches the head two cycles after its handshake when its pipe holds nothing older. When a packet is on the
+egress at that time, the count starts in the cycle in which the egress can take its next grant, which is the cycle
+before the last beat of that packet leaves, because a packet already on the egress is not cut. A packet whose first
+beat leaves in the cycle after the barrier reaches the head was granted before it and counts as on the egress. One
+marker leaves 4 cycles after its barrier reaches the head, and four markers completed in one cycle leave by the tenth.
 
 Registers
 ---------
 
-The AXI4-Lite slave serves one transaction at a time. A write needs its address and data, which it accepts in
-either order. When a write and a read are presented in the same cycle the write is served first. Accesses are
-32 bits wide, and a write with ``wstrb`` other than 0xF changes nothing and answers SLVERR. Reads and writes of an
-address not in the map, writes to read-only registers and every access while the core is in reset answer SLVERR.
-Reads of write-only registers return 0 with OKAY. An address with bits [1:0] not zero answers SLVERR, and every
-SLVERR read returns 0.
+The AXI4-Lite slave serves one transaction at a time. A write needs its address and data, which it accepts in either
+order. Accesses are 32 bits wide. Reads of write-only registers return 0 with OKAY. These accesses answer SLVERR, and
+an SLVERR read returns 0:
+
+- an access to an address not in the map, or with bits [1:0] not zero,
+- an access to a context address at or above the number of contexts,
+- a write to a read-only register,
+- a write with ``wstrb`` other than 0xF, which changes nothing,
+- any access while the core is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +310,7 @@ SLVERR read returns 0.
      - CMD_CREATE
      - WO
      -
-     - [4:0] context index; the write creates the context
+     - [4:0] context index, and the write creates the context
    * - 0x040 + 4k
      - TEMPLATE0-15
      - RW
@@ -338,37 +367,36 @@ SLVERR read returns 0.
      - 0
      - [15:0] FAR, [23:16] old version, [31:24] new version
 
-The counters are 32 bits, wrap, and are cleared by the core reset only. A parked packet counts in PARKED when the
-decision is taken and, later, in either RELEASED or DROPPED. The queue count of ``CTX_STATUS`` includes a packet
-whose parking has been decided but not finished. Context addresses at and above the number of contexts answer
-SLVERR.
+The counters are 32 bits wide, wrap, and are cleared only by the core reset. A parked packet counts in PARKED when the
+decision is taken and later in either RELEASED or DROPPED. The queue count of ``CTX_STATUS`` includes a packet whose
+parking has been decided but not finished.
 
 Create
 ~~~~~~
 
 A write to ``CMD_CREATE`` takes ``CMD_FAR``, ``CMD_VERSION``, ``CMD_TEID`` and the template registers as they stand
-and creates the context named by its data. The write response waits until the end marker is built and the context
-is WAITING, about 40 cycles of ``clk``, and is then OKAY. It is SLVERR, with nothing changed, when
+and creates the context named by its data. The write response waits until the end marker is built and the context is
+WAITING, about 40 cycles of ``clk``, and is then OKAY. It is SLVERR, with nothing changed, when
 
 - the index is not below the number of contexts,
 - the context is not IDLE (BUILDING, WAITING, DUE, RELEASING or GUARD),
 - another context in BUILDING, WAITING, DUE or RELEASING holds the same FAR, or
 - the old and new versions are equal.
 
-A context in GUARD does not hold its FAR, so a new handover of the same FAR can be created on another context at
-once. Its barriers carry the newer version, and a late barrier of the earlier handover is dropped as stray.
+A context in GUARD does not hold its FAR, so a new handover of the same FAR can be created on another context at once.
+Its barriers carry the newer version, and a late barrier of the earlier handover is dropped as stray.
 
-The template and command registers are a staging area. Writing them never changes a context that already exists,
-because only an accepted create copies them into the context's marker. Software may therefore prepare the next
-handover of a FAR while the present one is still live.
+The template and command registers are a staging area. Writing them does not change an existing context, because only
+an accepted create copies them into the marker of that context. Software may therefore prepare the next handover of a
+FAR while the present one is still live.
 
 Timeout and guard
 ~~~~~~~~~~~~~~~~~
 
 A shared prescaler gives a tick every ``TICK`` + 1 cycles of ``clk``. The timeout of a context starts when it becomes
-WAITING and expires on the tick after ``TIMEOUT`` ticks have passed, so between ``TIMEOUT`` and ``TIMEOUT`` + 1 ticks
-after the create's response. The guard interval is timed the same way from the cycle the context enters GUARD.
-Changing ``TICK``, ``TIMEOUT`` or ``GUARD`` affects timers started afterwards.
+WAITING and expires on the tick after ``TIMEOUT`` ticks have passed, which is between ``TIMEOUT`` and ``TIMEOUT`` + 1
+ticks after the response to the create. The guard interval is timed in the same way from the cycle the context enters
+GUARD. A change of ``TICK``, ``TIMEOUT`` or ``GUARD`` affects timers started afterwards.
 
 Conflicts on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,41 +409,26 @@ Conflicts on one resource
    * - create on a busy or guarded context, or with a FAR that another live context holds
      - refused with SLVERR, nothing changed
    * - template register write against the reading of a marker
-     - independent: the marker comes from the context's own rows, written only by its create
+     - independent, because the marker comes from the rows of its context, which only the create of that context
+       writes
    * - a new create's build against the reading of another context's marker
      - the marker read goes first, the build waits
    * - parking against releasing on the hold buffer
-     - the release goes on, the park waits and only its pipe stalls; a waiting park goes before the next release
+     - the release goes on, the park waits and only its pipe stalls. A waiting park goes before the next release.
    * - several barriers of one context in one cycle
      - all are counted in the barrier bits of that cycle
    * - a create taking effect while a packet of its FAR is being classified
-     - the packet is taken as unmatched; software creates the context before the new version is stamped
+     - the packet is taken as unmatched. Software creates the context before the new version is stamped.
    * - write and read presented together on the AXI4-Lite port
      - the write is served first
    * - AXI4-Lite access against a core reset
      - see Resets
 
-Latency
--------
-
-A beat leaves the block in the cycle in which ``m_axis_tvalid`` is first high with it, and latency is counted in
-``clk`` cycles from the cycle of the reference handshake to that cycle, with ``m_axis_tready`` held high.
-
-- Pass-through: from the handshake of a packet's first ingress beat to its first egress beat, on an idle block, at
-  most 12 cycles for any length. The design gives 8 or less.
-- End marker: from the cycle in which the last barrier of a handover reaches the egress head to the marker, at most
-  10 cycles. A barrier reaches the head two cycles after its handshake when its pipe holds nothing older. When a
-  packet is on the egress at that time, the count starts in the cycle in which the egress can take its next grant,
-  the cycle before that packet's last beat leaves, because a packet already on the egress is never cut. A packet
-  whose first beat leaves in the cycle after the barrier reaches the head was granted before it and counts as on the
-  egress. One marker
-  leaves 4 cycles after its barrier reaches the head, and four markers completed in one cycle leave by the tenth.
-
 Resets
 ------
 
-Each reset is taken into its own clock domain through a two-stage synchronizer and then applied synchronously.
-Before a reset reaches the logic behind a port, the port closes: its ready outputs fall at least one cycle earlier.
+Each reset is taken into its own clock domain through a two-stage synchronizer and then applied synchronously. Before
+a reset reaches the logic behind a port, the port closes, and its ready outputs fall at least one cycle earlier.
 
 .. list-table::
    :header-rows: 1
@@ -425,37 +438,49 @@ Before a reset reaches the logic behind a port, the port closes: its ready outpu
      - Effect
    * - ``rst_n`` alone
      - 16 cycles of ``clk``
-     - contexts, counters, registers, pipes, hold buffer and egress cleared; open AXI4-Lite transfer answered SLVERR
+     - contexts, counters, registers, pipes, hold buffer and egress cleared, and an open AXI4-Lite transfer answered
+       SLVERR
    * - ``axil_rst_n`` alone
      - 8 cycles of ``axil_clk``
-     - AXI4-Lite slave cleared, the transfer in flight lost without a response; the core keeps running
+     - AXI4-Lite slave cleared and the transfer in flight lost without a response, while the core keeps running
    * - both together
      - the longer of the two
      - everything cleared
 
-Edges below are counted from the first rising edge of the clock that samples the reset at its new level, which
-is edge 1.
+Edges below are counted from the first rising edge of the clock that samples the reset at its new level, which is edge
+1.
 
-Core reset alone. The ingress ``tready`` outputs are low from edge 4 of ``clk`` at the latest, and the egress grants no
-new packet after edge 3 (a packet granted earlier may still begin). The AXI4-Lite port closes at the next rising edge of ``axil_clk``: ``awready``,
-``wready`` and ``arready`` stay low, and a transfer already accepted is answered SLVERR. Where only the address or
-only the data of a write had been taken, the port takes the missing half and then answers SLVERR, because AXI4-Lite
-needs both before a response. The core reset is asserted at edge 7, so the core's flops are cleared at edge 8, and
-``m_axis_tvalid`` is low from edge 8 until the ports open again. Once the ports have closed the core reset always follows, even if ``rst_n`` rises early. After
-``rst_n`` rises, the core reset is released at edge 3, the ingress ``tready`` outputs rise at edge 5 at the
-latest and the AXI4-Lite port opens at the first ``axil_clk`` edge after edge 4. An AXI4-Lite access presented in the first cycle the port is open is served normally.
+Core reset alone
+~~~~~~~~~~~~~~~~
 
-AXI4-Lite reset alone. The slave's ready and valid outputs are low from edge 3 of ``axil_clk``, and the slave forgets
-the transfer in flight. A handshake on that edge is lost too. A create already handed to the core completes there, and
-its outcome can be read from ``CTX_STATUS``. The port opens at edge 3 after ``axil_rst_n`` rises, or when the core has
-finished a create that was running, whichever is later.
+The ports close as follows.
+
+- The ingress ``tready`` outputs are low from edge 4 of ``clk`` at the latest.
+- The egress grants no new packet after edge 3. A packet granted earlier may still begin.
+- The AXI4-Lite port closes at the next rising edge of ``axil_clk``. ``awready``, ``wready`` and ``arready`` stay low,
+  and a transfer already accepted is answered SLVERR. Where only the address or only the data of a write had been
+  taken, the port takes the missing half and then answers SLVERR, because AXI4-Lite needs both before a response.
+
+The core reset is asserted at edge 7, and the core flops are cleared at edge 8. ``m_axis_tvalid`` is low from edge 8
+until the ports open again. Once the ports have closed, the core reset always follows, even if ``rst_n`` rises early.
+
+After ``rst_n`` rises, the core reset is released at edge 3, and the ingress ``tready`` outputs rise at edge 5 at the
+latest. The AXI4-Lite port opens at the first ``axil_clk`` edge after edge 4. An AXI4-Lite access presented in the
+first cycle the port is open is served normally.
+
+AXI4-Lite reset alone
+~~~~~~~~~~~~~~~~~~~~~
+
+The ready and valid outputs of the slave are low from edge 3 of ``axil_clk``, and the slave forgets the transfer in
+flight. A handshake on that edge is lost too. A create already handed to the core completes there, and its outcome can
+be read from ``CTX_STATUS``. The port opens at edge 3 after ``axil_rst_n`` rises, or when the core has finished a
+create that was running, whichever is later.
 
 Integration
 -----------
 
-- The two clock pins must have rising edges aligned within 25 ps of each other, in either direction. The block's
-  timing of paths between the two clocks includes this skew.
-- ``rst_n`` must be asserted together with the resets of both stream neighbours, which discard their open packets
-  and restart with a first beat. A packet that was on the egress when the core reset came is left without its last
-  beat.
+- The two clock pins must have rising edges aligned within 25 ps of each other, in either direction. The timing of the
+  paths between the two clocks inside the block includes this skew.
+- ``rst_n`` must be asserted together with the resets of both stream neighbours, which discard their open packets and
+  restart with a first beat. A packet that was on the egress when the core reset came is left without its last beat.
 - ``scan_en`` is held low in functional operation.
