@@ -1,18 +1,18 @@
 Contrail-PSS integration notes
 ==============================
 
-The DPU carries two instances of ``contrail_pss``, one for each 400 GbE port. Each is a hardened block of
-216.864 x 300.240 um with its pins on three edges: the four ingress pipes on the west edge, the egress on the east
-edge, and the AXI4-Lite port, both clocks, both resets and the scan pins on the south edge. What the ports do is
-given in the interface specification, and what the top must supply at them is given here.
+The DPU carries two instances of ``contrail_pss``, one for each 400 GbE port. Each is a hardened block of 216.864 x
+300.240 um with its pins on three edges: the four ingress pipes on the west edge, the egress on the east edge, and the
+AXI4-Lite port, both clocks, both resets and the scan pins on the south edge. The behaviour at the ports is given in
+the interface specification.
 
-The block is not signed off yet (see Open items). Every figure here comes from the release run, which is recorded
-in Release run to GDS and whole sign-off. It ran ``make signoff`` on a clean clone of commit 0ac0eee, moved to
+The block is not signed off yet (see Open items). The figures in these notes come from the release run, recorded in
+"Release run to GDS and whole sign-off". It ran ``make signoff`` on a clean clone of commit 0ac0eee and moved to
 commit 6f244fe for the final stage, the GDS, the views and the ``signoff`` run, which ended SIGNOFF FAIL. The views
-check figures come from ``make check-views`` on that run's database and GDS, with the views written again from its
-database by ``make views`` as of commit a9dcdf0. The abstract, the netlist and the three Liberty views came out
-identical to the release run's, and the two constraint files, one for each mode, are new. All of these figures will
-change with the next release run.
+check figures come from ``make check-views`` on the database and GDS of that run, with the views written again from
+its database by ``make views`` as of commit a9dcdf0. The abstract, the netlist and the three Liberty views came out
+identical to those of the release run, and the two constraint files, one for each mode, are new. All of these figures
+will change with the next release run.
 
 Pins
 ----
@@ -42,9 +42,9 @@ Pins
      - over the block
      - M9
 
-The abstract obstructs M1 to M9 over the whole width from y = 0 to 295.943 um, so the top routes nothing across
-the block. Above that, a strip of 4.3 um along the north edge holds no metal. Inside, signals use M2 to M7, and M8
-and M9 carry only the supply grid.
+The abstract obstructs M1 to M9 over the whole width from y = 0 to 295.943 um, and the top routes nothing across the
+block. Above that, a strip of 4.3 um along the north edge holds no metal. Inside, signals use M2 to M7, and M8 and M9
+carry only the supply grid.
 
 Clocks
 ------
@@ -68,15 +68,16 @@ Clocks
      - DPU clock divider
      - 1.02 / 1.09 fF
 
-The rising edges of ``clk`` and ``axil_clk`` must be aligned at the pins within 25 ps in either direction, with
-every rising edge of ``axil_clk`` on a rising edge of ``clk``. The block times the paths between its two clocks as
-synchronous and adds the 25 ps to their uncertainty (53 ps for setup and 33 ps for hold, against 28 ps and 8 ps
-within one clock), so a skew inside that limit cannot break a crossing, and a larger one is not covered by any
-check. The top therefore balances the path from the divider's register to the ``axil_clk`` pin against the path to
-the ``clk`` pin of the same instance.
+The rising edges of ``clk`` and ``axil_clk`` must be aligned at the pins within 25 ps in either direction, with each
+rising edge of ``axil_clk`` on a rising edge of ``clk``. The block times the paths between its two clocks as
+synchronous and adds the 25 ps to their uncertainty (53 ps for setup and 33 ps for hold, against 28 ps and 8 ps within
+one clock). A skew inside that limit therefore cannot break a crossing, and no check covers a larger one. The top
+balances the path from the divider register to the ``axil_clk`` pin against the path to the ``clk`` pin of the same
+instance.
 
-The block's trees start at the pins. Their insertion delay, from the clock report of the release run's final stage
-on extracted wires, is the midway point of early and late arrival at each register clock pin:
+The clock trees of the block start at the pins. The table gives their insertion delay as the midpoint of early and
+late arrival at each register clock pin, from the clock report of the final stage of the release run on extracted
+wires.
 
 .. list-table::
    :header-rows: 1
@@ -102,51 +103,18 @@ on extracted wires, is the midway point of early and late arrival at each regist
      - 284.7
      - 224.8 / 370.4
 
-The port budgets below count from the mean clock arrival at the block's registers, not from the pin. The top treats
-each clock pin as a sink that carries its own insertion delay of that mean, so the top's registers that exchange
-data with the block are clocked together with the block's registers: 509.7 ps after the pin at SS, 381.8 ps at TT
-and 309.8 ps at FF. A difference moves time between the block's budgets and the top's paths. When the block's
-registers are late, the outputs lose what the inputs gain. The Liberty views carry the range of each clock pin,
-without derate, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
-
-Resets
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - Active
-     - Domain
-     - Minimum low time
-     - Timing at the pin
-   * - ``rst_n``
-     - low, asynchronous
-     - ``clk``
-     - 16 cycles of ``clk`` (15.1 ns)
-     - reaches its synchronizer within 943 ps, no hold check
-   * - ``axil_rst_n``
-     - low, asynchronous
-     - ``axil_clk``
-     - 8 cycles of ``axil_clk`` (15.1 ns)
-     - reaches its synchronizer within 1886 ps, no hold check
-
-Both resets are taken through two-stage synchronizers and applied synchronously, so the clock of each must run for
-the whole minimum low time. The top may assert and release either pin at any time, without regard to the clocks.
-
-- Either reset may be asserted alone, and each port closes before the logic behind it is reset. The sequence, edge
-  by edge, is in the interface specification, section Resets.
-- At power-up both are asserted together and held for the longer of the two.
-- ``rst_n`` is asserted together with the resets of both stream neighbours of the instance, because a packet cut by
-  the core reset is not finished on the egress (interface specification, section Integration).
-- An AXI4-Lite access open when ``rst_n`` falls is answered SLVERR. One open when ``axil_rst_n`` falls is lost
-  without a response, so the DPU resets its AXI4-Lite interconnect together with ``axil_rst_n``.
+The port budgets count from the mean clock arrival at the block registers, not from the pin. The top treats each clock
+pin as a sink with an insertion delay of that mean (509.7 ps after the pin at SS, 381.8 ps at TT and 309.8 ps at FF).
+The top registers that exchange data with the block are then clocked together with the block registers. A difference
+moves time between the block budgets and the top paths, and when the block registers are late, the outputs lose what
+the inputs gain. The Liberty views carry the range of each clock pin, without derate, as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs.
 
 Port budgets
 ------------
 
-The budgets are those of the sign-off configuration's ``[[timing.port]]`` entries, and the constraints apply them
-against the register nearest the mean clock arrival of each clock. Every minimum delay is 0.
+The budgets are those of the ``[[timing.port]]`` entries of the sign-off configuration. The constraints apply them
+against the register nearest the mean clock arrival of each clock. All minimum delays are 0.
 
 .. list-table::
    :header-rows: 1
@@ -182,19 +150,53 @@ against the register nearest the mean clock arrival of each clock. Every minimum
      - 470 ps / 2.0 ns
      - function / shift
 
-An input delay is what the top may spend after that mean clock arrival to bring the signal to the pin. An output
-delay is what the top needs after the pin, so the block has an egress output at its pin 445 ps after the arrival
-(943 - 470 ps, less 28 ps of setup uncertainty). The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input,
-the clocks included, and 5 fF on every output. The top keeps to that driver and load at the pins, or times the
-difference flat.
+An input delay is the time that the top may spend after the mean clock arrival to bring the signal to the pin. An
+output delay is the time that the top needs after the pin. The block therefore has an egress output at its pin 445 ps
+after the arrival (943 - 470 ps, less 28 ps of setup uncertainty). The budgets assume a ``BUFx2_ASAP7_75t_R`` driving
+each input, the clocks included, and 5 fF on each output. The top keeps to that driver and load at the pins, or times
+the difference flat.
 
-In the release run's sign-off the output budgets held in both modes at every corner, the tightest being
-``scan_out[3]`` with 10.6 ps of setup slack at SS. Two input budgets do not hold, and both are open items:
+In the sign-off of the release run, the output budgets held in both modes at all corners. The tightest was
+``scan_out[3]``, with 10.6 ps of setup slack at SS. Two input budgets do not hold, and both are open items.
 
 - ``m_axis_tready`` misses its 470 ps at SS by 75.8 ps, at the clock-gate enables of the egress skid register. The
-  figure is from a flat timing of the views at SS (the netlist, its parasitics and the function constraints, read
-  into OpenROAD by hand). Sign-off's worst setup path at TT is the same one, with 64.6 ps to spare.
-- Hold with a minimum delay of 0 fails by 6.3 ps at SS on ``scan_in[10]``.
+  figure is from a flat timing of the views at SS, with the netlist, its parasitics and the function constraints
+  loaded into OpenROAD outside the flow. The worst setup path of sign-off at TT is the same one, with 64.6 ps to
+  spare.
+- Hold with a minimum delay of 0 fails by 6.3 ps at SS on ``scan_in[10]``, into a scan input.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Active
+     - Domain
+     - Minimum low time
+     - Timing at the pin
+   * - ``rst_n``
+     - low, asynchronous
+     - ``clk``
+     - 16 cycles of ``clk`` (15.1 ns)
+     - reaches its synchronizer within 943 ps, no hold check
+   * - ``axil_rst_n``
+     - low, asynchronous
+     - ``axil_clk``
+     - 8 cycles of ``axil_clk`` (15.1 ns)
+     - reaches its synchronizer within 1886 ps, no hold check
+
+Both resets are taken through two-stage synchronizers and applied synchronously. The clock of each must therefore run
+for the whole minimum low time. The top may assert and release either pin at any time, without regard to the clocks.
+
+- Either reset may be asserted alone, and each port closes before the logic behind it is reset. The sequence, edge by
+  edge, is in the interface specification, section Resets.
+- At power-up both are asserted together and held for the longer of the two.
+- ``rst_n`` is asserted together with the resets of both stream neighbours of the instance, because a packet cut by
+  the core reset is not finished on the egress (interface specification, section Integration).
+- An AXI4-Lite access open when ``rst_n`` falls is answered SLVERR. One open when ``axil_rst_n`` falls is lost without
+  a response, so the DPU resets its AXI4-Lite interconnect together with ``axil_rst_n``.
 
 Supply and drop
 ---------------
@@ -221,8 +223,8 @@ Supply and drop
      - x = 7.52 um
      - 10.8 um
 
-The straps run from y = 4.311 to 295.929 um, and the DPU's bumps land on them directly. We assumed this bump plan
-for the static drop, and ``make bumps`` writes its feed points from the database into the sign-off configuration:
+The straps run from y = 4.311 to 295.929 um, and the DPU bumps land on them directly. We assumed the following bump
+plan for the static drop. ``make bumps`` writes its feed points from the database into the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -240,10 +242,10 @@ for the static drop, and ``make bumps`` writes its feed points from the database
      - 35
      - 189
 
-A bump lands on a 16 um square pad, which joins every M9 strap of its rail that it covers, and the feed points lie
-every 4 um along each covered strap within the pad. Because the straps of a rail repeat every 10.8 um, a pad over
-the straps covers at least one of its rail wherever the instance is placed. Another offset or orientation of the
-instance against the DPU's bump grid still needs the drop to be run again at the real bump positions.
+A bump lands on a 16 um square pad, which joins the M9 straps of its rail that it covers, and the feed points lie
+every 4 um along each covered strap within the pad. The straps of a rail repeat every 10.8 um, so a pad over the
+straps covers at least one of its rail wherever the instance is placed. Another offset or orientation of the instance
+against the bump grid of the DPU still needs the drop to be run again at the real bump positions.
 
 .. list-table::
    :header-rows: 1
@@ -261,9 +263,9 @@ instance against the DPU's bump grid still needs the drop to be run again at the
      - 2.37% (16.6 mV)
      - ``wire1635`` at (86.1, 86.4) um
 
-The drop is static, at TT and 0.70 V, on the workload's power with ideal supplies at the feed points. The block's
-share of the drop is the specification's 3% per rail, from the bumps to its cells. The drop of the DPU's package,
-bumps and supply ahead of the feed points adds to it and is budgeted by the DPU.
+The drop is static, at TT and 0.70 V, on the workload power with ideal supplies at the feed points. The share of the
+block is the specification's 3% per rail, from the bumps to its cells. The drop of the package, bumps and supply of
+the DPU ahead of the feed points adds to it and is budgeted by the DPU.
 
 Power
 ~~~~~
@@ -282,9 +284,9 @@ Power
    * - leakage
      - 1.9 mW
 
-The SRAM views are typical only and abstract, so their power is an estimate. Each macro counts the requirements'
-estimate below on top of its kit Liberty's own power, about 3.0 mW each (42.1 mW for the 14). Two instances take
-about 229 mW.
+The SRAM views are typical-only abstracts, and their power is an estimate. Each macro adds the estimate of the
+requirements, listed below, to the power of its kit Liberty model, which is about 3.0 mW each (42.1 mW for the 14).
+Two instances take about 229 mW.
 
 .. list-table::
    :header-rows: 1
@@ -309,10 +311,10 @@ about 229 mW.
 Scan
 ----
 
-Sixteen chains of SDFH flops run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 shift on ``clk`` and chain
-15 on ``axil_clk``, so no chain crosses between clocks. The SDFH cell has only an inverted output, so every flop
-inverts, and a chain of odd length delivers its data inverted. The SRAMs are on no chain. The lengths below
-come from the release run's shift simulation of the routed netlist (``make scan-sim``), which passed on every chain.
+Sixteen chains of SDFH flops run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 shift on ``clk`` and chain 15
+on ``axil_clk``, and no chain crosses between clocks. The SDFH cell has only an inverted output. Each flop therefore
+inverts, and a chain of odd length delivers its data inverted. The SRAMs are on no chain. The lengths below come from
+the shift simulation of the routed netlist in the release run (``make scan-sim``), which passed on all chains.
 
 .. list-table::
    :header-rows: 1
@@ -334,10 +336,10 @@ come from the release run's shift simulation of the routed netlist (``make scan-
      - 103
      - inverted
 
-In shift mode ``scan_en`` is 1, both clocks run at 100 MHz with their edges aligned as in function, and every clock
-gate passes its clock through its test enable. The scan ports have 2.0 ns each way in shift and 470 ps in function,
-against the clock of their chain. ``scan_en`` is 0 in function. Both modes hold it by case analysis, so no mode
-times a change of ``scan_en``, and the tester changes it only while the clocks are stopped.
+In shift mode ``scan_en`` is 1, both clocks run at 100 MHz with their edges aligned as in function, and each clock
+gate passes its clock through its test enable. The budgets of the scan ports are given under Port budgets. ``scan_en``
+is 0 in function. Both modes hold it constant by case analysis and time no change of it, and the tester changes
+``scan_en`` only while the clocks are stopped.
 
 Views
 -----
@@ -379,20 +381,21 @@ Views
 Liberty views
 ~~~~~~~~~~~~~
 
-A Liberty view gives each input a setup and a hold arc against its clock pin and each output a clock-to-output
-table against load (1.44 to 92.16 fF). It is written from the routed netlist with the corner's parasitics, and it
-leaves out what the top applies itself:
+A Liberty view gives each input a setup and a hold arc against its clock pin, and each output a clock-to-output table
+against load (1.44 to 92.16 fF). It is written from the routed netlist with the parasitics of its corner. It leaves
+out what the top applies itself:
 
-- No derate or uncertainty. The block's 5% derates (10% on the SRAMs) take the slack in the table below from its
-  ports. The top derates the block's arcs as its own, or keeps that much margin on paths through the block's pins.
-- No input slew. The arcs assume sharp edges at the pins, the clocks' included. With the ``BUFx2_ASAP7_75t_R``
+- No derate or uncertainty. The 5% derates of the block (10% on the SRAMs) take the slack in the table below from its
+  ports. The top derates the block arcs as it derates its own paths, or keeps that much margin on paths through the
+  block pins.
+- No input slew. The arcs assume sharp edges at the pins, the clock pins included. With the ``BUFx2_ASAP7_75t_R``
   driver of the budgets, the views stay within 9.7 ps of the netlist.
-- One clock-to-output table serves the early and the late arrival, so the early arrival of a view is late by up to
-  the figure in the table. The top keeps that much hold margin on paths from the block's outputs, or times them
-  flat with the netlist and parasitics.
-- ``scan_en`` is held at 0, so no arc starts there. ``rst_n`` and ``axil_rst_n`` have a setup arc and no hold arc.
-  Bit 0 of each ``s_axis<n>_tkeep`` is read by nothing and has no arc, and ``s_axil_bresp[0]`` and
-  ``s_axil_rresp[0]`` are constant 0 (interface specification, section Registers).
+- One clock-to-output table serves the early and the late arrival, so the early arrival of a view is late by up to the
+  figure in the table. The top keeps that much hold margin on paths from the block outputs, or times them flat with
+  the netlist and parasitics.
+- ``scan_en`` is held at 0, and no arc starts there. ``rst_n`` and ``axil_rst_n`` have a setup arc and no hold arc.
+  Bit 0 of each ``s_axis<n>_tkeep`` is read by nothing and has no arc, and ``s_axil_bresp[0]`` and ``s_axil_rresp[0]``
+  are constant 0 (interface specification, section Registers).
 
 .. list-table::
    :header-rows: 1
@@ -410,24 +413,24 @@ leaves out what the top applies itself:
      - 13.3 to 27.1 ps
      - 15.3 ps
 
-The figures are from the views check below. A view written with several corners loaded gets the slow corner's
-clock-to-output at every corner, so we write each in a session of its own.
+The figures are from the views check below. A view written with several corners loaded gets the slow-corner
+clock-to-output at all corners, which is why each view is written in a separate session.
 
 Views check
 ~~~~~~~~~~~
 
-``make check-views`` reads the views back as the top would. ``make signoff`` runs it with the other own checks.
-It fails on a missing file, on a line that it cannot read and on any item below.
+``make check-views`` reads the views back as the top would, and ``make signoff`` runs it with the other checks of the
+project. It fails on a missing file, on a line that it cannot read and on any item below.
 
-- The abstract against the database and the GDS: the size against the die and the GDS extent, every pin's name,
-  direction, use, layer and rectangles against the database's ports, every pin shape of the GDS against the
-  abstract's and the other way round, every label on a shape of its own pin, and the metal of every routing layer
-  inside an obstruction.
-- Each Liberty view against the netlist with the same corner's SPEF, in a session for each. A small top instantiates
-  the abstract with the Liberty view, and both sides are timed alike: clocks at the pins, port delays of zero,
-  ``BUFx2_ASAP7_75t_R`` on every input, 5 fF on every output, no derate and no uncertainty. For every port, the
-  worst setup and hold slack of the view must lie within the tolerance of the netlist's, and a port timed on one
-  side only fails.
+- The abstract is compared with the database and the GDS. The check covers the size against the die and the GDS
+  extent, the name, direction, use, layer and rectangles of each pin against the ports of the database, and each pin
+  shape of the GDS against those of the abstract and the other way round. It also requires each label to lie on a
+  shape of its pin and the metal of each routing layer to lie inside an obstruction.
+- Each Liberty view is compared with the netlist and the SPEF of the same corner, in a separate session for each. A
+  small top instantiates the abstract with the Liberty view, and both sides are timed alike, with clocks at the pins,
+  port delays of zero, ``BUFx2_ASAP7_75t_R`` on each input, 5 fF on each output, and no derate or uncertainty. For
+  each port, the worst setup and hold slack of the view must lie within the tolerance of the netlist slack, and a port
+  timed on one side only fails.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +442,7 @@ It fails on a missing file, on a line that it cannot read and on any item below.
    * - output hold (the early clock-to-output)
      - 30 ps
 
-On the views above the check passed at every corner. The largest differences, view minus netlist, were:
+On the views above, the check passed at all corners. The largest differences, view minus netlist, are these.
 
 .. list-table::
    :header-rows: 1
@@ -470,16 +473,15 @@ On the views above the check passed at every corner. The largest differences, vi
 Open items
 ----------
 
-The block is not signed off. The misses of the release run stand among the pending rows of the sign-off
-configuration, and those that reach the integration are these:
+The misses of the release run stand among the pending rows of the sign-off configuration. Those that reach the
+integration are listed below.
 
-- Setup misses by 199.8 ps at SS (5,860 endpoints, ``m_axis_tready``'s budget among them), so the block does not
+- Setup misses by 199.8 ps at SS on 5,860 endpoints, the ``m_axis_tready`` budget among them, and the block does not
   yet run at 943 ps at SS. Setup passes at TT and FF.
-- Hold misses by 10.1 ps at FF on 6 endpoints, by 1.3 ps at TT on one and by 6.3 ps at SS on one, the port
-  ``scan_in[10]`` into a scan input.
+- Hold misses by 10.1 ps at FF on 6 endpoints, by 1.3 ps at TT on one, and at SS on the ``scan_in[10]`` port (see Port
+  budgets).
 - One port register of pipe 3 is clocked 97.8 ps after the mean at SS, against 47.15 ps allowed.
-- Clock slew reaches 75.0 ps at TT on 30 clock pins against 60 ps, and 1,488 pins exceed the 0.32 ns slew limit at
-  SS.
+- Clock slew reaches 75.0 ps at TT on 30 clock pins against 60 ps, and 1,488 pins exceed the 0.32 ns slew limit at SS.
 
-The views of the next release run replace every figure above. The two constraint files, one for each mode, have
-not yet been read by a ``signoff`` run, and no flat timing of the DPU with two instances has been run.
+The two constraint files have not yet been read by a ``signoff`` run, and no flat timing of the DPU with two instances
+has been run.
