@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reviewers who had no part in it, and
-again from a second reading of the plan. Each row gives the failing case that was shown, its severity, what changed
-and the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed independently against the requirements before any design work, and again on a second reading.
+Each row gives the failing case that was shown, its severity, the change made and the test or run that covers it.
+Bench runs are named by their plusargs.
 
 First review
 ------------
@@ -18,23 +18,25 @@ First review
      - Fix
      - Covered by
    * - DR-1
-     - Four pipes at full rate with 1,024- or 1,500-byte packets. A granted packet holds the single-port FIFO for
-       16 to 24 cycles, the gearbox had one word of space, and the egress fell to about 870 beats per kcycle.
+     - Four pipes run at full rate with 1,024-byte or 1,500-byte packets. A granted packet holds the single-port FIFO
+       for 16 to 24 cycles while the gearbox has one word of space, and the egress falls to about 870 beats per
+       kcycle.
      - serious
      - The gearbox keeps up to six finished words in flops while its FIFO is read, sized by the reference model.
      - ``test=workload`` (``egress_beats_per_kcycle``), ``test=backpressure`` (1,500-byte packets at full rate)
    * - DR-2
-     - The last barrier arrives while a 24-beat packet is granted, and the marker left 26 cycles later. Four
-       completions in one cycle also queued behind a five-cycle build.
+     - The last barrier arrives while a 24-beat packet is granted, and the marker leaves 26 cycles later. Four
+       completions in one cycle also queue behind a five-cycle build.
      - serious
-     - The marker is finished when the context is created, so only two row reads remain. While a marker is due only
-       complete packets that end before it is staged are started. The count starts at the first packet boundary.
+     - The marker is finished when the context is created, and only two row reads remain. While a marker is due,
+       only complete packets that end before it is staged are started. The count starts at the first packet
+       boundary.
      - ``test=handover`` (24-beat packet in flight, four IPv6 completions in one cycle)
    * - DR-3
-     - A barrier's mask bit written by the grant stage while another pipe's barrier of the same context is judged
-       against the old mask, so no marker is ever made.
+     - The grant stage writes the mask bit of one pipe while the barrier of another pipe for the same context is
+       judged against the old mask, and no marker is made.
      - serious
-     - Barriers of one context in one cycle are ORed, the grant stage's own write is forwarded, and completion is
+     - Barriers of one context in one cycle are ORed, the write of the grant stage is forwarded, and completion is
        judged on the merged mask. A full mask stops the timeout.
      - ``test=handover`` (two and four pipes in one cycle, consecutive cycles, one tick before the timeout),
        egress-head pipeline model
@@ -62,9 +64,9 @@ First review
        - From a random start state, the core reset first in ``test=reset_core``, the AXI4-Lite reset first in
          ``test=reset_axil``, both together in ``test=reset_both``.
        - In each ``clk`` cycle of a register write, a register read and a create between ``axil_clk`` and
-         ``clk``. ``test=reset_core``, ``test=reset_axil`` and ``test=reset_both``, each for its own reset.
+         ``clk``. ``test=reset_core``, ``test=reset_axil`` and ``test=reset_both``, each for the reset it tests.
    * - DR-6
-     - With every SRAM output registered the link chain takes two cycles a cell and a release runs at half rate.
+     - With all SRAM outputs registered, the link chain takes two cycles a cell and a release runs at half rate.
      - serious
      - The link RAM's read data addresses the next reads in the same cycle through one mux.
      - ``test=release`` (one beat a cycle), placed timing of that path
@@ -74,12 +76,12 @@ First review
      - Utilization is measured on the floorplan with the netlist after scan replacement.
      - floorplan check in CI
    * - DR-8
-     - Three markers completed in one cycle with a five-cycle build, the third at 11 cycles.
+     - Three markers complete in one cycle with a five-cycle build, and the third leaves at 11 cycles.
      - minor
      - Markers are prebuilt, so four take two row reads each.
      - ``test=handover`` (four completions in one cycle)
    * - DR-9
-     - Sixteen chains of 1,150 flops cannot hold with a few hundred ``axil_clk`` flops on their own chain.
+     - Sixteen chains of 1,150 flops cannot hold when a few hundred ``axil_clk`` flops form a separate chain.
      - minor
      - Fifteen ``clk`` chains and one short ``axil_clk`` chain.
      - scan shift simulation
@@ -110,7 +112,8 @@ Second review
    * - R2-3
      - Skew between the two clock pins is not in the hold timing of the crossings.
      - serious
-     - At most 25 ps between the pins, an integration requirement, added to the uncertainty between the clocks.
+     - The skew is limited to 25 ps at the pins as an integration requirement and added to the uncertainty between
+       the clocks.
      - sign-off timing of both modes
    * - R2-4
      - Sixteen completing barriers in a row on one pipe outrun the template port, the sixteenth at 19 cycles.
@@ -120,7 +123,7 @@ Second review
    * - R2-5
      - A template write to a live context overwrites its finished marker.
      - serious
-     - Templates are written to staging registers; only an accepted create copies them into a context's rows.
+     - Templates are written to staging registers. Only an accepted create copies them into the rows of a context.
      - ``test=axil`` (staging written while a context is live)
    * - R2-6
      - Packet framing is undefined after a core reset in mid-packet.
@@ -141,12 +144,12 @@ Model findings
      - Fix
      - Covered by
    * - M-1
-     - Context B's timed-out marker holds the template port. Context A's last barrier reaches the grant stage and must
-       wait at its head for the port, and A's timer expires in that cycle, so A is closed as timed out, counted in
-       TIMEOUTS and its barrier dropped as stray, although every barrier came in time.
+     - The timed-out marker of context B holds the template port. The last barrier of context A reaches the grant
+       stage and must wait at its head for the port, and the timer of A expires in that cycle. A is closed as timed
+       out and counted in TIMEOUTS, and its barrier is dropped as stray, although all its barriers came in time.
      - serious
-     - A completing barrier waiting at a pipe head stops its context's timer, as a full mask does, also when both
-       happen in the same cycle.
+     - A completing barrier that waits at a pipe head stops the timer of its context, as a full mask does, also when
+       both happen in the same cycle.
      - egress-head pipeline model (trace in tests/cases), ``test=handover`` (barrier one tick before the timeout)
    * - M-2
      - Read literally, "when a pipe is full, cut through the oldest incomplete packet" starts another pipe's packet,
@@ -158,8 +161,8 @@ Model findings
      - Four pipes at full rate ask for more than one egress word a cycle, because the last word of each packet is
        partly empty (96 words every 94 cycles for 1,500-byte packets), so no buffer size avoids all backpressure.
      - minor
-     - The claim is restated: six word entries keep the egress at one beat a cycle; the pipes see the unavoidable
-       2 to 3% of backpressure.
+     - The claim is restated. Six word entries keep the egress at one beat a cycle, and the pipes see the
+       unavoidable 2 to 3% of backpressure.
      - reference model sizing table, ``test=workload``
 
-Not judged by the first review: the static IR drop, because the plan left the bump plan to the specification.
+The first review did not judge the static IR drop, because the plan left the bump plan to the specification.
