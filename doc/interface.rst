@@ -165,9 +165,11 @@ is free.
 Where several sources are ready at a packet boundary, the egress takes the end marker first, then a parked packet
 being released (round-robin over releasing contexts), then a pipe packet (round-robin over pipes). End markers made
 due by barriers go ahead of those made due by timeouts. A pipe packet is normally sent once all of it has arrived.
-When nothing else is waiting, or when a pipe's buffer is full, the oldest incomplete packet is cut through. It is
-started before its last beat has arrived, and ``m_axis_tvalid`` can fall inside it. While an end marker is due, the
-egress starts only complete packets and cuts nothing through.
+When nothing is complete and nothing else is waiting, the oldest incomplete packet whose first word has arrived is
+cut through. When a pipe's buffer is full (its FIFO and its word entries both), that pipe's own head is cut through. A
+cut-through packet is started before its last beat has arrived, and ``m_axis_tvalid`` can fall inside it. While an
+end marker is due, the egress starts only complete packets that end before the marker is staged, and it cuts nothing
+through.
 
 End marker
 ----------
