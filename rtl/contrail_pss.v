@@ -66,7 +66,6 @@ module contrail_pss #(
 );
 
   // RESET AND CONTROL WIRES
-  // Each unit, and each large part of the egress, has its own copy of the core reset.
   wire [3:0] ingress_rst;
   wire egress_rst;
   wire table_rst;
@@ -401,7 +400,7 @@ module contrail_pss #(
   );
 
   // SCAN PORTS
-  // The chains are stitched after placement; until then the outputs are tied low.
+  // The outputs are tied low until the chains are stitched after placement.
   assign scan_out = 16'b0;
 
 endmodule

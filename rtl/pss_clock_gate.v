@@ -2,7 +2,7 @@
 module pss_clock_gate (
   input  wire clk,
   input  wire enable,
-  input  wire test_enable,   // scan_en: passes the clock in shift mode
+  input  wire test_enable,   // scan_en, open in shift mode
   output wire gated_clk
 );
 

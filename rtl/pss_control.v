@@ -1,4 +1,4 @@
-// Control unit: resets, AXI4-Lite slave, register file, create command and event counters.
+// Control unit behind the AXI4-Lite port.
 module pss_control #(
   parameter NUM_CONTEXTS = 32,
   parameter CONTEXT_BITS = 5
@@ -8,7 +8,7 @@ module pss_control #(
   input  wire                    axil_clk,
   input  wire                    axil_rst_n,
   input  wire                    scan_en,
-  output wire [8:0]              rst,            // core reset copies for the other units
+  output wire [8:0]              rst,            // core reset copies
   output wire                    port_open,
   input  wire [11:0]             s_axil_awaddr,
   input  wire                    s_axil_awvalid,

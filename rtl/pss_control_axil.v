@@ -41,9 +41,9 @@ module pss_control_axil (
   reg         rvalid;
   reg  [1:0]  response;
   reg  [31:0] read_data;
-  reg         have_address;   // AW taken, write not yet served
-  reg         have_data;      // W taken, write not yet served
-  reg         have_read;      // AR taken, read not yet served
+  reg         have_address;   // AW taken, write pending
+  reg         have_data;      // W taken, write pending
+  reg         have_read;      // AR taken, read pending
   reg         issued;         // request with the core
   reg  [11:0] write_address;
   reg  [11:0] read_address;
@@ -92,7 +92,7 @@ module pss_control_axil (
   assign issue = (write_go | read_go) & port_open & ~axil_rst;
 
   // CORE HANDSHAKE
-  // While the core is closed for its reset an issued access is answered SLVERR at once, and one
+  // While the core is closed for its reset, an issued access is answered SLVERR at once and one
   // completed later is answered SLVERR without being issued.
   assign core_idle = ~(request_toggle ^ ack_toggle);
   assign done = issued & core_idle & port_open;
@@ -111,9 +111,9 @@ module pss_control_axil (
   assign idle_next = ~issued_next & ~bvalid_next & ~rvalid_next;
 
   // READIES
-  // A new access is taken only when the core is open and has finished the last request, which after
-  // a reset of this side alone can be a create still running. The second half of a write already
-  // half taken is taken while the core is closed, so that the write can be answered.
+  // A new access waits for the core to be open and to finish the last request, which can be a
+  // create still running after a reset of this side alone. The second half of a half-taken write is
+  // still taken while the core is closed, so that the write can be answered.
   assign accept_open = port_open & core_idle;
 
   always @(posedge axil_clk) begin
@@ -155,8 +155,8 @@ module pss_control_axil (
   end
 
   // REQUEST TOGGLE
-  // Not cleared by the reset of this side, so a request already issued is neither lost nor repeated.
-  // It is cleared while the core is closed, because the core reset clears ack_toggle.
+  // The reset of this side leaves the toggle alone, to avoid losing or repeating an issued request.
+  // It is cleared while the core is closed because the core reset clears ack_toggle.
   always @(posedge axil_clk) begin
     if (~port_open)
       request_toggle <= 1'b0;

@@ -9,7 +9,7 @@ module pss_control_counter (
 
   reg  [15:0] low;
   reg  [15:0] high;
-  reg         low_full;   // low is all ones
+  reg         low_full;   // low half all ones
   wire        count_clk;
 
   pss_clock_gate u_gate (
@@ -19,7 +19,7 @@ module pss_control_counter (
     .gated_clk   (count_clk)
   );
 
-  // The carry into the high half comes from a flop, so no path runs through a 32-bit increment.
+  // The carry into the high half is registered to keep the 32-bit increment off one path.
   always @(posedge count_clk) begin
     if (rst) begin
       low <= 16'd0;

@@ -1,4 +1,4 @@
-// Register file, create command and event counters on clk, serving requests from the AXI4-Lite slave.
+// Register file on clk behind the AXI4-Lite slave.
 module pss_control_regs #(
   parameter NUM_CONTEXTS = 32,
   parameter CONTEXT_BITS = 5
@@ -53,7 +53,7 @@ module pss_control_regs #(
   localparam [3:0] WORD_TEID = 4'd10;
   localparam [3:0] WORD_CREATE = 4'd11;
 
-  localparam READ_SOURCES = 35;  // nine registers, status, FAR, eight counters, sixteen template words
+  localparam READ_SOURCES = 35;  // registers, counters and template words
 
   reg  [15:0]  tick;
   reg  [15:0]  timeout;
@@ -179,7 +179,7 @@ module pss_control_regs #(
   end
 
   // STATUS CONTEXT
-  // The egress registers status_word and far_word from it, so a read answers two cycles after its start.
+  // A read answers two cycles after its start, because the egress registers status_word and far_word.
   always @(posedge clk) begin
     if (rst)
       status_context <= {CONTEXT_BITS{1'b0}};
@@ -313,8 +313,8 @@ module pss_control_regs #(
   endgenerate
 
   // READ SELECT
-  // The source of a read is decoded into a one-hot select in the cycles before the answer, so the
-  // answer is a plain AND-OR from flops. The request address is stable from the start to the answer.
+  // The read source is decoded to a one-hot select before the answer, so that the answer is a plain
+  // AND-OR from flops. The request address is stable from the start to the answer.
   assign select_decode[0] = first_block & (word == WORD_ID);
   assign select_decode[1] = first_block & (word == WORD_CONFIG);
   assign select_decode[2] = first_block & (word == WORD_TICK);

@@ -1,4 +1,4 @@
-// Reset synchronizers and the core reset sequence, which closes the ports before the core is reset.
+// Reset synchronizers and the core reset sequence.
 module pss_control_reset #(
   parameter COPIES = 10
 ) (
@@ -6,7 +6,7 @@ module pss_control_reset #(
   input  wire              rst_n,
   input  wire              axil_clk,
   input  wire              axil_rst_n,
-  output wire [COPIES-1:0] rst,          // copies of the core reset, one per unit or large part
+  output wire [COPIES-1:0] rst,          // one per unit or large part
   output reg               port_open,
   output wire              axil_rst
 );
@@ -14,7 +14,7 @@ module pss_control_reset #(
   wire       core_release;
   wire       axil_release;
   wire       rst_next;
-  reg  [2:0] closed_cycles;  // port closed for at least one, two, three cycles
+  reg  [2:0] closed_cycles;  // closed at least one, two, three cycles
   reg        core_rst;
   reg        rst_last;
 
@@ -41,14 +41,13 @@ module pss_control_reset #(
   end
 
   // CORE RESET
-  // Once the port has closed, the reset is applied even if rst_n rises again within the closing cycles.
-  // An AXI4-Lite access answered SLVERR at the closing must never be executed after the port reopens.
+  // Once the port has closed, the reset is applied even if rst_n rises again within the closing
+  // cycles. An access answered SLVERR at the closing must never be executed after the port reopens.
   assign rst_next = (~core_release & (core_rst | closed_cycles[2])) | (closed_cycles[2] & ~port_open & ~core_rst & ~rst_last);
 
   // RESET COPIES
-  // Every copy is loaded with the next value of core_rst, so each unit is reset in exactly the
-  // same cycles from a flop placed among its own loads. The keep attributes stop synthesis from
-  // merging the copies with each other or with core_rst.
+  // Every copy loads the next value of core_rst, so that each unit is reset in the same cycles from
+  // a flop placed among its own loads. The keep attributes stop synthesis from merging the copies.
   (* keep *)
   always @(posedge clk) begin
     core_rst <= rst_next;
@@ -69,7 +68,6 @@ module pss_control_reset #(
   endgenerate
 
   // PORT OPEN
-  // The port reopens only in the cycle after the core reset ends.
   always @(posedge clk) begin
     port_open <= core_release & ~core_rst & (port_open | rst_last);
   end

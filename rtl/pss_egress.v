@@ -1,12 +1,12 @@
-// Egress unit: context table, early match, grant stage, arbiter and egress output.
+// Egress unit around the context table and the grant stage.
 module pss_egress #(
   parameter NUM_CONTEXTS = 32,
   parameter CONTEXT_BITS = 5
 ) (
   input  wire                    clk,
   input  wire                    rst,
-  input  wire                    rst_table,         // copy of rst for the context table, create and status
-  input  wire                    rst_output,        // copy of rst for the output stage
+  input  wire                    rst_table,         // table, create and status
+  input  wire                    rst_output,        // output stage
   input  wire                    scan_en,
 
   // PIPES, PIPE p IN SLICE p
@@ -104,7 +104,7 @@ module pss_egress #(
   wire [NUM_CONTEXTS-1:0]    context_busy;
   wire [NUM_CONTEXTS-1:0]    context_timed_out;
   wire [NUM_CONTEXTS-1:0]    context_requested;
-  wire [4*NUM_CONTEXTS-1:0]  context_mask;           // mask bit i of every context in slice i
+  wire [4*NUM_CONTEXTS-1:0]  context_mask;           // slice i holds mask bit i
   wire [NUM_CONTEXTS-1:0]    context_changed;
   wire [9*NUM_CONTEXTS-1:0]  context_count;
   wire [NUM_CONTEXTS-1:0]    context_count_zero;
@@ -163,8 +163,8 @@ module pss_egress #(
   wire                       source_last;
 
   // TICK PRESCALER
-  // The count is reloaded as soon as it lies above a new, shorter period, so a timer
-  // started after TICK is written never waits out the rest of the old period.
+  // The count is reloaded as soon as it lies above a new, shorter period, so that a timer started
+  // after TICK is written never waits out the rest of the old period.
   reg  [15:0] tick_count;
   reg         tick;
   wire        tick_reload;
@@ -190,8 +190,8 @@ module pss_egress #(
                      match[2*NUM_CONTEXTS +: NUM_CONTEXTS] |
                      match[3*NUM_CONTEXTS +: NUM_CONTEXTS];
 
-  // The clock gate of an entry opens for any registered reference to it, a superset of
-  // its writes, so that the gate enable stays off the grant loop.
+  // An entry's clock gate opens for any registered reference to it, a superset of its writes, to
+  // keep the gate enable off the grant loop.
   assign touch = match_hit | timeout_onehot | marker_head | release_onehot | park_onehot;
 
   assign context_busy = context_building | context_live;

@@ -1,4 +1,4 @@
-// FAR and version compare of one head descriptor against every context, with the matched context's state.
+// Compares one head descriptor with every context.
 module pss_egress_compare #(
   parameter NUM_CONTEXTS = 32,
   parameter CONTEXT_BITS = 5
@@ -13,8 +13,8 @@ module pss_egress_compare #(
   input  wire [NUM_CONTEXTS-1:0]    context_live,
   input  wire [NUM_CONTEXTS-1:0]    context_waiting,
   input  wire [NUM_CONTEXTS-1:0]    context_releasing,
-  input  wire [4*NUM_CONTEXTS-1:0]  context_mask,          // mask bit i of every context in slice i
-  input  wire [NUM_CONTEXTS-1:0]    context_completes,     // waiting, and this pipe's bit is the only one missing
+  input  wire [4*NUM_CONTEXTS-1:0]  context_mask,          // slice i holds mask bit i
+  input  wire [NUM_CONTEXTS-1:0]    context_completes,     // only this pipe's bit missing
   output wire [NUM_CONTEXTS-1:0]    match,
   output wire                       match_any,             // matched a live context
   output wire [CONTEXT_BITS-1:0]    match_index,
@@ -23,15 +23,15 @@ module pss_egress_compare #(
   output wire                       hit_waiting,
   output wire                       hit_releasing,
   output wire [3:0]                 mask_read,
-  output wire                       completion             // a barrier that completes its context alone
+  output wire                       completion             // barrier completes its context alone
 );
 
   wire [NUM_CONTEXTS-1:0] old_equal;
   wire [NUM_CONTEXTS-1:0] new_equal;
 
   // FAR AND VERSIONS OF EVERY CONTEXT
-  // The versions are compared per context, beside the FAR, so that the completion of a
-  // barrier is one AND-OR behind the compares.
+  // The versions are compared per context beside the FAR, to keep a barrier's completion one AND-OR
+  // behind the compares.
   genvar c;
   generate
     for (c = 0; c < NUM_CONTEXTS; c = c + 1) begin : entry

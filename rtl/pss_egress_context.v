@@ -1,4 +1,4 @@
-// One handover context entry: fields, state, barrier mask, timer and queue count.
+// One entry of the handover context table.
 module pss_egress_context (
   input  wire        clk,
   input  wire        rst,
@@ -17,7 +17,7 @@ module pss_egress_context (
   input  wire [15:0] guard_ticks,
 
   // GRANT STAGE WRITES
-  input  wire        touch,                // superset of the cycles with a write below
+  input  wire        touch,                // superset of the writes below
   input  wire [3:0]  mask_set,
   input  wire        marker_accept,
   input  wire        marker_grant,
@@ -41,7 +41,7 @@ module pss_egress_context (
   output reg         timed_out,
   output reg         requested,
   output reg  [3:0]  mask,
-  output reg         changed,              // state or mask as seen by the grant stage changed at the last edge
+  output reg         changed,              // grant stage view changed
   output reg  [8:0]  count,
   output wire        count_zero
 );
@@ -105,8 +105,8 @@ module pss_egress_context (
                       (tick & ~timer_zero) ? timer - 16'd1 :
                       timer;
 
-  // The increment and decrement are written out bit by bit so that synthesis keeps them
-  // apart and selects late, because the increment comes at the end of the grant loop.
+  // The increment and decrement are written out bit by bit so that synthesis keeps them apart and
+  // selects late, because the increment comes at the end of the grant loop.
   genvar b;
   generate
     for (b = 0; b < 9; b = b + 1) begin : count_bit
@@ -176,8 +176,7 @@ module pss_egress_context (
     timer <= timer_next;
 
   // CHANGE FLAG
-  // Entering WAITING and leaving GUARD are left out, because the context is not live on
-  // either side of those steps.
+  // Entering WAITING and leaving GUARD are left out because the context is not live on either side.
   always @(posedge clk)
     if (rst)
       changed <= 1'b0;

@@ -63,9 +63,9 @@ module pss_egress_create #(
       pending <= create_request;
 
   // CHECK
-  // An index at or above the table size decodes to no entry and is refused as not idle.
-  // The result is registered and written one cycle later, which is safe because only a
-  // create moves a context out of IDLE and creates come one at a time.
+  // An index at or above the table size decodes to no entry and is refused as not idle. The result
+  // is written one cycle later, which is safe because only a create leaves IDLE and creates come
+  // one at a time.
   genvar c;
   generate
     for (c = 0; c < NUM_CONTEXTS; c = c + 1) begin : entry

@@ -1,4 +1,4 @@
-// Grant stage: decides every pipe head, requests end markers and grants the egress.
+// Grant stage that decides every pipe head and grants the egress.
 module pss_egress_grant #(
   parameter NUM_CONTEXTS = 32,
   parameter CONTEXT_BITS = 5
@@ -38,7 +38,7 @@ module pss_egress_grant #(
   input  wire [NUM_CONTEXTS-1:0]     context_changed,
   output wire [4*NUM_CONTEXTS-1:0]   mask_set,
   output wire [NUM_CONTEXTS-1:0]     marker_accept,
-  output wire                        queue_push,           // a request accepted in the last cycle
+  output wire                        queue_push,           // request accepted last cycle
   output wire [CONTEXT_BITS-1:0]     queue_context,
   output wire                        timeout_hold,         // no timed-out pick next cycle
   output wire [NUM_CONTEXTS-1:0]     timeout_inhibit,
@@ -63,14 +63,14 @@ module pss_egress_grant #(
   input  wire [NUM_CONTEXTS-1:0]     timeout_onehot,
   input  wire [CONTEXT_BITS-1:0]     timeout_index,
   output wire                        marker_request,
-  output wire [CONTEXT_BITS-1:0]     marker_context,       // context of the request accepted in the last cycle
+  output wire [CONTEXT_BITS-1:0]     marker_context,       // of last cycle's accepted request
   output wire                        marker_pop,
   output wire                        marker_grant,
 
   // OUTPUT STAGE
   input  wire                        advance,
   output wire [23:0]                 select_quarter,
-  output wire [3:0]                  pipe_active,          // the egress still takes words of the pipe
+  output wire [3:0]                  pipe_active,          // egress still takes its words
   output wire                        source_valid,
   output wire                        source_last,
 
@@ -112,11 +112,11 @@ module pss_egress_grant #(
   assign release_end = r_pop & r_last;
 
   // CHANGE CHECK THROUGH THE ONE-HOT MATCH
-  // The match stage reads the context state one cycle ahead. A pipe whose context changed
-  // at the last edge acts on nothing in this cycle and is decided again on fresh state.
+  // A pipe whose context changed at the last edge acts on nothing in this cycle, because its match
+  // read the context state one cycle earlier.
   wire [3:0]  fresh;
-  wire [15:0] same;                                    // [4p+q]: pipes p and q match one context
-  wire [15:0] first_of;                                // [4q+p]: q is older than p, or as old with a lower index
+  wire [15:0] same;                                    // bit 4p+q, p and q share a context
+  wire [15:0] first_of;                                // bit 4q+p, q older, ties by index
 
   genvar p;
   genvar q;
@@ -176,29 +176,22 @@ module pss_egress_grant #(
   endgenerate
 
   // END MARKER REQUEST
-  // A waiting completion goes before a new one, the older first among waiting ones. A
-  // timed-out context goes next, because it is due already, and an early request from the
-  // match stage last, which keeps the early request off the other accept paths. An early
-  // request accepted in one cycle consumes its barrier in the next, when the barrier reaches
-  // the grant stage, and one not accepted is requested from there.
-  //
-  // The early request comes late in the cycle, so nothing registers its accept directly.
-  // The request and the accept window are registered apart, the accept of the last cycle
-  // is rebuilt from them, and the accepted context joins the marker queue one cycle later.
-  // The builder takes the context in that cycle too, when it reads the first row, so the
-  // context index is never on the late path of the request.
-  reg  [15:0] ahead_of;                                // [4q+p]: pipe q's completion goes before pipe p's
-  reg  [3:0]  early_offered;                           // early request of the last cycle
-  reg         early_window;                            // the last cycle would have accepted it
-  reg         accepted_other;                          // a waiting or timed-out request was accepted
+  // Waiting completions go first (oldest first), then a timed-out context, then the early request
+  // of the match stage, to keep the early request off the other accept paths.
+  // The early request comes too late to register its accept, so the accept is rebuilt from the
+  // registered request and window, and the context joins the queue and the builder a cycle later.
+  reg  [15:0] ahead_of;                                // bit 4q+p, q's completion first
+  reg  [3:0]  early_offered;                           // early request of last cycle
+  reg         early_window;                            // last cycle would accept it
+  reg         accepted_other;                          // waiting or timed-out accepted
   reg  [CONTEXT_BITS-1:0] accepted_index;
   wire [CONTEXT_BITS-1:0] due_context;                 // waiting or timed-out request
-  wire [3:0]  early_taken;                             // early request accepted in the last cycle
+  wire [3:0]  early_taken;                             // early request accepted last cycle
   wire [3:0]  early_win;
   wire        early_any;
   wire        open_request;
   wire        accepted_last;
-  wire [3:0]  requesting;                              // waiting completions, less the early one taken
+  wire [3:0]  requesting;                              // less the early one taken
   wire [15:0] ahead_next;
   wire [3:0]  win;
   wire [3:0]  group;
@@ -252,8 +245,8 @@ module pss_egress_grant #(
                          accepted_index;
   assign marker_context = queue_context;
 
-  // The context of an early request is written when its barrier reaches the grant stage,
-  // from the match registered for it there.
+  // The context of an early request is written from its registered match when its barrier
+  // reaches the grant stage.
   assign win_context = ({NUM_CONTEXTS{(win[0] & accept_barrier) | early_taken[0]}} & match[0 +: NUM_CONTEXTS]) |
                        ({NUM_CONTEXTS{(win[1] & accept_barrier) | early_taken[1]}} & match[NUM_CONTEXTS +: NUM_CONTEXTS]) |
                        ({NUM_CONTEXTS{(win[2] & accept_barrier) | early_taken[2]}} & match[2*NUM_CONTEXTS +: NUM_CONTEXTS]) |
@@ -291,23 +284,17 @@ module pss_egress_grant #(
   assign park_decide = park_pick & fresh;
 
   // EGRESS CANDIDATES
-  // While a marker is due only complete packets that end by the cycle its second row is read
-  // are granted. A marker accepted in cycle X is granted from marker_soon in X+2 and taken live in
-  // X+3, so a packet granted in X may have two words, in X+1 one and in X+2 none. A marker not
-  // taken live waits staged for the next boundary. The limit is applied after the pick,
-  // to keep it off the pick's inputs, so a cycle in which the pick lands on a longer packet
-  // grants nothing.
+  // While a marker is due, only complete packets that end by the read of its second row are granted
+  // (two words in its accept cycle, one in the next, then none). The limit follows the pick to keep
+  // it off the pick's inputs, so a pick that lands on a longer packet grants nothing.
   //
-  // A barrier that has just reached slot 0 may complete its context and ask for its marker
-  // in this cycle, but the early request comes too late for the grant. A barrier whose
-  // context changed at the last edge is judged only in the next cycle. Either barrier
-  // therefore limits this cycle's grant as an accepted request would, which costs one cycle
-  // of long grants now and then at a barrier. A change of any context stands for a change
-  // of the barrier's own, to keep the match vectors off this path.
+  // A barrier new in slot 0, or whose context changed at the last edge, limits the grant as an
+  // accepted request would, because its own request comes too late. Any context change stands in for
+  // the barrier's own, to keep the match vectors off this path.
   reg        accepted_before;
-  wire       barrier_undecided;                        // a barrier in slot 0 not judged in this cycle
+  wire       barrier_undecided;                        // slot 0 barrier not judged now
   wire       marker_due;
-  wire       accepted_due;                             // a request accepted now, or possibly an early one
+  wire       accepted_due;                             // accepted now, or maybe early
   wire [3:0] one_word;
   wire [3:0] two_words;
   wire [3:0] short_enough;
@@ -342,8 +329,8 @@ module pss_egress_grant #(
                         4'd0;
   assign allowed = {4{~marker_due}} | (short_enough & d0_complete);
   assign ready_complete = forward & d0_complete;
-  // A packet is cut through only once its first word is at the pipe's head, so that it
-  // never holds the egress before it has a beat to send.
+  // A packet is cut through only once its first word is at the head, so that it never holds an
+  // idle egress.
   assign ready_cut = forward & ~d0_complete & w_valid;
   assign full_cut = ready_cut & pipe_full;
   assign cut_set = (|full_cut) ? full_cut : ready_cut;
@@ -420,8 +407,7 @@ module pss_egress_grant #(
   endgenerate
 
   // REGISTERS
-  // The keep attributes here and on the copies below stop synthesis from merging the
-  // control select with a quarter's copy.
+  // The keep attributes stop synthesis from merging the control select with a quarter's copy.
   (* keep *)
   always @(posedge clk)
     if (rst) begin
@@ -444,8 +430,7 @@ module pss_egress_grant #(
     if (accept_barrier || accept_timeout)
       accepted_index <= due_context;
 
-  // The select is copied once per quarter of the bus so that no copy drives more than one
-  // quarter of the data mux.
+  // One select copy per quarter of the data mux
   generate
     for (i = 0; i < 4; i = i + 1) begin : select_quarter_copy
       (* keep *)

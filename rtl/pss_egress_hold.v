@@ -10,7 +10,7 @@ module pss_egress_hold #(
   // PARK DECISIONS
   input  wire [3:0]                park_decide,
   input  wire [4*CONTEXT_BITS-1:0] match_index,
-  input  wire [3:0]                pipe_active,     // the egress still takes words of this pipe
+  input  wire [3:0]                pipe_active,     // egress still takes its words
   output wire [3:0]                park_block,
 
   // HOLD-QUEUE MANAGER
@@ -37,10 +37,10 @@ module pss_egress_hold #(
 
   reg  [3:0]                pending;
   reg  [4*CONTEXT_BITS-1:0] pending_index;
-  reg  [3:0]                running_pipe;            // one-hot, zero when no park runs
+  reg  [3:0]                running_pipe;            // one-hot, zero when idle
   reg                       busy;
   reg                       prefer_release;
-  reg  [1:0]                fall_age;                // a count fell one or two cycles ago
+  reg  [1:0]                fall_age;                // a count fell lately
   wire [NUM_CONTEXTS-1:0]   pending_context;
   reg  [NUM_CONTEXTS-1:0]   eligible;
   reg  [NUM_CONTEXTS-1:0]   candidate;               // next context to release, one-hot
@@ -77,11 +77,9 @@ module pss_egress_hold #(
     end
   endgenerate
 
-  // A context releases only once every park decided for it is linked, so that its count
-  // equals the packets in its queue. The eligible set and the pick are registered, so the
-  // candidate is two cycles old when it starts. No candidate starts for two cycles after a
-  // count falls (a released packet granted, a park dropped), so none predates the new count.
-  // The fall is registered first because the grant comes late in the cycle.
+  // A context releases only once every park decided for it is linked, so that its count equals the
+  // packets in its queue. No candidate starts for two cycles after a count falls, because the
+  // registered pick is two cycles old and would predate the new count.
   assign count_falls = hold_grant | park_dropped;
 
   always @(posedge clk)

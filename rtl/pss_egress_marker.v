@@ -7,11 +7,11 @@ module pss_egress_marker #(
   input  wire                    rst,
 
   // REQUESTS AND GRANTS
-  input  wire [NUM_CONTEXTS-1:0] marker_accept,     // context written as requested now
-  input  wire                    push,              // a request was accepted in the last cycle
+  input  wire [NUM_CONTEXTS-1:0] marker_accept,     // context requested now
+  input  wire                    push,              // request accepted last cycle
   input  wire [CONTEXT_BITS-1:0] push_context,
-  input  wire                    timeout_hold,      // no timed-out pick in the next cycle
-  input  wire                    marker_taken,      // the head marker is granted to the egress
+  input  wire                    timeout_hold,      // no timed-out pick next cycle
+  input  wire                    marker_taken,      // head marker granted
   output wire                    queued,
   output wire                    full,
   output wire [NUM_CONTEXTS-1:0] head,
@@ -37,8 +37,7 @@ module pss_egress_marker #(
   wire [NUM_CONTEXTS-1:0]       first;
   wire [CONTEXT_BITS-1:0]       first_index;
 
-  // The push comes one cycle after the accept, so the queue refuses requests one entry
-  // early.
+  // The push comes one cycle after the accept, so the queue refuses requests one entry early.
   assign queued = filled[0];
   assign full = filled[DEPTH-2];
   assign marker_grant = head & {NUM_CONTEXTS{marker_taken}};
@@ -95,9 +94,8 @@ module pss_egress_marker #(
       filled <= filled_next;
 
   // NEXT TIMED-OUT CONTEXT
-  // The pick is not offered in the cycle after a request is accepted or an early request
-  // writes its context, because the flag of that context is set only at the edge and the
-  // pick could name it again.
+  // The pick is held off for a cycle after an accept or an early context write, because the
+  // context's flag is set only at the edge and the pick could name it again.
   assign unrequested = context_due & ~context_requested;
 
   pss_egress_prefix #(
@@ -117,7 +115,7 @@ module pss_egress_marker #(
     .index  (first_index)
   );
 
-  // One timeout event for each timed-out context, when its marker request is accepted
+  // Timeout event at the accept
   always @(posedge clk)
     if (rst)
       ev_timeout <= 1'b0;

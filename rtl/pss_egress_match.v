@@ -1,4 +1,4 @@
-// Match stage of one pipe: head descriptors compared once, the next head's match registered.
+// Match stage of one pipe, which registers the match of the next head.
 module pss_egress_match #(
   parameter NUM_CONTEXTS = 32,
   parameter CONTEXT_BITS = 5,
@@ -45,13 +45,13 @@ module pss_egress_match #(
   output reg                        completion_request,
 
   // EARLY REQUEST OF A NEW HEAD
-  output wire                       early_request     // a new head barrier completes its context alone
+  output wire                       early_request     // barrier completes its context alone
 );
 
   localparam [3:0] OWN_BIT = 4'b0001 << PIPE;
 
-  reg  [3:0]              compare_slot1;            // copies of match_valid for the compare select
-  reg  [3:0]              compare_slot0;            // copies of its complement
+  reg  [3:0]              compare_slot1;            // match_valid copies for the select
+  reg  [3:0]              compare_slot0;            // complement copies
   wire                    fresh_head;
   wire                    match_valid_next;
   wire [NUM_CONTEXTS-1:0] completes;
@@ -76,11 +76,9 @@ module pss_egress_match #(
   wire                    held_completion;
 
   // ONE COMPARE FOR THE NEW DESCRIPTOR
-  // Slot 0 is compared once, when it arrives in an empty slot 0, and slot 1 in every other
-  // cycle, so its match is ready when slot 0 retires. Slot 1 cannot move up in the cycle
-  // slot 0 is new, because a new slot 0 has no registered match to be decided on. The
-  // compare takes slot 0 whenever slot 0 holds no matched descriptor, which keeps the
-  // select on a register, because slot 1 is then empty as well.
+  // Slot 0 is compared once, when it arrives in an empty slot 0, and slot 1 in every other cycle so
+  // that its match is ready when slot 0 retires. The select then comes from a register, because
+  // slot 1 is empty whenever slot 0 holds no matched descriptor.
   assign fresh_head = d0_valid & ~match_valid;
   assign compare_valid = (compare_slot1[0] & d1_valid) | (compare_slot0[0] & d0_valid);
   assign compare_barrier = (compare_slot1[0] & d1_barrier) | (compare_slot0[0] & d0_barrier);
@@ -129,8 +127,8 @@ module pss_egress_match #(
   );
 
   // HELD MATCH OF SLOT 0
-  // A held match drops a context that stops being live, so a context that is created again
-  // is never matched by a packet compared before.
+  // A held match drops a context that stops being live, so a context created again is never
+  // matched by a packet compared before.
   assign held_match = match & context_live;
   assign held_waiting = |(held_match & context_waiting);
   assign held_releasing = |(held_match & context_releasing);
@@ -141,19 +139,17 @@ module pss_egress_match #(
   assign held_completion = d0_barrier & version_new & held_waiting & (&(held_mask | OWN_BIT));
 
   // EARLY REQUEST
-  // A barrier that has just reached slot 0 asks for its marker from the match stage, so the
-  // template rows are read while it reaches the grant stage.
+  // A barrier new in slot 0 asks for its marker here, so that the template rows are read while it
+  // moves to the grant stage.
   assign early_request = fresh_head & ~park_block & compare_completion;
 
   // NEXT HEAD
-  // A completion stays requested while its barrier waits at the head for the marker port.
-  // The request of a head whose early request was accepted is set as well and ignored by
-  // the grant stage in the next cycle.
+  // A completion stays requested while its barrier waits at the head for the marker port. A head
+  // whose early request was accepted requests again, and the grant stage ignores it in the next cycle.
   assign match_valid_next = pop ? d1_valid : d0_valid;
 
-  // The compare select is copied four times, one copy for about six of the compared bits,
-  // and each copy has a complement of its own, so the mux is one AND-OR with no inverter
-  // or buffer on the select, because this path decides the early request. The keep
+  // The compare select is copied four times, each with its own complement, so that the mux is one
+  // AND-OR with nothing on the select, because this path decides the early request. The keep
   // attributes stop synthesis from merging the copies with match_valid.
   genvar k;
   generate

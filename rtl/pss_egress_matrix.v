@@ -1,17 +1,17 @@
-// Matrix arbiter: least recently granted request first, two gate levels deep.
+// Matrix arbiter that grants the least recently granted request first.
 module pss_egress_matrix #(
   parameter WIDTH = 4
 ) (
   input  wire             clk,
   input  wire             rst,
   input  wire [WIDTH-1:0] request,
-  input  wire             update,      // the granted request goes last
+  input  wire             update,      // granted request goes last
   output wire [WIDTH-1:0] grant
 );
 
-  // Only the pairs i < j are stored: bit set means i goes before j.
+  // Only the pairs i < j are stored, and a set bit puts i before j.
   reg  [WIDTH*(WIDTH-1)/2-1:0] order;
-  wire [WIDTH*WIDTH-1:0] ahead;        // [i*WIDTH+j]: request i blocks request j
+  wire [WIDTH*WIDTH-1:0] ahead;        // bit i*WIDTH+j, i blocks j
 
   genvar i;
   genvar j;

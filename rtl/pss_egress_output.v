@@ -1,11 +1,11 @@
-// Egress data mux over six sources, output register and skid register.
+// Egress data mux with the output and skid registers.
 module pss_egress_output (
   input  wire          clk,
   input  wire          rst,
   input  wire          scan_en,
 
   // SOURCES
-  input  wire [23:0]   select_quarter,     // one-hot over six sources, one copy per quarter
+  input  wire [23:0]   select_quarter,     // one-hot, one copy per quarter
   input  wire [2047:0] w_data,
   input  wire [255:0]  w_keep,
   input  wire [511:0]  r_data,
@@ -14,7 +14,7 @@ module pss_egress_output (
   input  wire [63:0]   marker_keep,
   input  wire          source_valid,
   input  wire          source_last,
-  output wire          advance,            // registered: the skid register is empty
+  output wire          advance,            // skid register empty, registered
 
   // EGRESS PORT
   output wire [511:0]  m_axis_tdata,
@@ -28,7 +28,7 @@ module pss_egress_output (
   reg          output_last;
   reg          skid_valid;
   reg          skid_last;
-  reg          skid_empty;                 // copy of ~skid_valid for the grant stage
+  reg          skid_empty;                 // ~skid_valid for the grant stage
   wire         skid_valid_next;
   wire         take;
   wire         output_open;
@@ -47,8 +47,7 @@ module pss_egress_output (
 
   assign skid_valid_next = skid_valid ? ~take : skid_load;
 
-  // The skid state is copied for the grant stage and for each quarter of the output mux.
-  // The keep attributes stop synthesis from merging the copies with skid_valid.
+  // The keep attributes stop synthesis from merging these skid state copies with skid_valid.
   (* keep *)
   always @(posedge clk)
     if (rst)
@@ -83,7 +82,7 @@ module pss_egress_output (
       wire [15:0]  keep;
       wire         output_clk;
       wire         skid_clk;
-      reg          skid_full;              // copy of skid_valid for this quarter
+      reg          skid_full;              // skid_valid copy
       reg  [127:0] output_data;
       reg  [15:0]  output_keep;
       reg  [127:0] skid_data;
@@ -91,7 +90,7 @@ module pss_egress_output (
 
       assign select = select_quarter[6*k +: 6];
 
-      // AND-OR mux, the select is one-hot
+      // AND-OR mux on a one-hot select
       // The upper half of a marker taken live comes from the template SRAM through one 2-to-1 mux,
       // so nothing more may be placed between this mux and the output and skid registers.
       assign data = ({128{select[0]}} & w_data[128*k +: 128]) |

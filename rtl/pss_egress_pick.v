@@ -3,12 +3,12 @@ module pss_egress_pick #(
   parameter WIDTH = 32
 ) (
   input  wire [WIDTH-1:0] request,
-  input  wire [WIDTH-1:0] last,        // last winner, one-hot, or zero to start at bit 0
+  input  wire [WIDTH-1:0] last,        // one-hot, zero starts at bit 0
   output wire [WIDTH-1:0] grant
 );
 
   wire [WIDTH-1:0] last_below;         // positions above the last winner
-  wire [WIDTH-1:0] above;              // requests above the last winner go first
+  wire [WIDTH-1:0] above;              // requests above it go first
   wire [WIDTH-1:0] upper;
   wire [WIDTH-1:0] upper_below;
   wire [WIDTH-1:0] request_below;

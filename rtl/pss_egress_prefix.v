@@ -1,4 +1,4 @@
-// Logarithmic prefix OR: bit i tells whether any bit below i is set.
+// Logarithmic prefix OR that flags every bit with a set bit below it.
 module pss_egress_prefix #(
   parameter WIDTH = 32
 ) (

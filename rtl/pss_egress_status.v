@@ -12,7 +12,7 @@ module pss_egress_status #(
   input  wire [NUM_CONTEXTS-1:0]    context_releasing,
   input  wire [NUM_CONTEXTS-1:0]    context_guard,
   input  wire [NUM_CONTEXTS-1:0]    context_timed_out,
-  input  wire [4*NUM_CONTEXTS-1:0]  context_mask,       // mask bit i of every context in slice i
+  input  wire [4*NUM_CONTEXTS-1:0]  context_mask,       // slice i holds mask bit i
   input  wire [9*NUM_CONTEXTS-1:0]  context_count,
   input  wire [16*NUM_CONTEXTS-1:0] context_far,
   input  wire [8*NUM_CONTEXTS-1:0]  context_old_version,

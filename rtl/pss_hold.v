@@ -1,4 +1,4 @@
-// Hold-queue manager: parks packets in linked 64-byte cells and releases them in order per context.
+// Hold-queue manager that parks packets in linked 64-byte cells and releases them in order.
 module pss_hold #(
   parameter NUM_CONTEXTS = 32,
   parameter CONTEXT_BITS = 5
@@ -32,11 +32,11 @@ module pss_hold #(
 
   // STATE
   reg                    state_idle;
-  reg                    state_select;        // park: the context's pointers are read
-  reg                    state_setup;         // park: read the link of the queue's tail
-  reg                    state_words;         // park: one cell per word
-  reg                    state_link;          // park: join the packet to its queue
-  reg                    state_discard;       // park dropped: drain the pipe, free the written cells
+  reg                    state_select;        // park, pointers read
+  reg                    state_setup;         // park, tail link read
+  reg                    state_words;         // park, one cell per word
+  reg                    state_link;          // park, packet joins its queue
+  reg                    state_discard;       // dropped park, drain and free
   reg                    state_release;
   reg [3:0]              pipe_select;
   reg [CONTEXT_BITS-1:0] operation_context;
@@ -47,17 +47,17 @@ module pss_hold #(
   reg        packet_written;                  // at least one cell written
   reg [7:0]  packet_first_cell;
   reg [7:0]  packet_last_cell;
-  reg        draining;                        // words of the dropped packet still to take
-  reg        tail_read;                       // the tail link read lands in this cycle
+  reg        draining;                        // dropped packet words still due
+  reg        tail_read;                       // tail link read lands now
   reg [14:0] tail_size;
 
   // READ ENGINE
-  reg       release_select;                   // release: the context's pointers are read
+  reg       release_select;                   // release, pointers read
   reg       reading;
-  reg       issued;                           // a read was issued in the previous cycle
+  reg       issued;                           // read issued last cycle
   reg       first_read;
-  reg       captured;                         // a cell was taken at the last edge
-  reg       captured_end;                     // it was the queue tail, or the last cell of a dropped packet
+  reg       captured;                         // cell taken at the last edge
+  reg       captured_end;                     // queue tail or dropped packet end
   reg [7:0] read_cell;
   reg       free_valid;
   reg [7:0] free_cell;
@@ -110,7 +110,7 @@ module pss_hold #(
     end
   end
 
-  // bytes in cell, as full 8-byte groups and the kept bytes of the first group that is not full
+  // Bytes in the cell
   reg [7:0] word_open;
 
   always @* begin
@@ -147,8 +147,8 @@ module pss_hold #(
   assign w_pop = pipe_select & {4{taking}} & w_valid;
 
   // READ ENGINE
-  // While the read register is full a landed cell is dropped and read again in the next cycle, so a
-  // restarted r_pop finds the cell on the SRAM outputs and the release goes on without a gap.
+  // While the read register is full a landed cell is dropped and read again, so that a restarted
+  // r_pop finds the cell on the SRAM outputs and the release goes on without a gap.
   wire       read_space;
   wire       read_end;
   wire       capture;
@@ -273,7 +273,7 @@ module pss_hold #(
       packet_last_cell <= free_first;
   end
 
-  // bytes in the tail cell, kept for the rewrite of its link
+  // Tail cell bytes for its link rewrite
   wire tail_clock;
 
   pss_clock_gate tail_gate (
@@ -357,7 +357,7 @@ module pss_hold #(
   endgenerate
 
   // CELL LINKS
-  // link word: [7:0] next cell, [15:8] full 8-byte groups, [22:16] kept bytes of the next group,
+  // Link word: [7:0] next cell, [15:8] full 8-byte groups, [22:16] kept bytes of the next group,
   // [23] last cell of the packet
   assign link_enable = accept | issue | tail_read_start | tail_write;
   assign link_write = state_words | state_link;
@@ -404,7 +404,7 @@ module pss_hold #(
     end
   end
 
-  // A release is finished once its last cell is in the read register, so hold_idle can rise before r_last
+  // A release ends once its last cell is in the read register, so hold_idle can rise before r_last
   // is popped. The next operation leaves the read register alone.
   assign hold_idle = state_idle;
   assign park_done = park_done_reg;

@@ -1,29 +1,28 @@
-// Free cells of the hold buffer: a bitmap behind four prefetched cells.
+// Free-cell list of the hold buffer, kept as a bitmap behind four prefetched cells.
 module pss_hold_free_list (
   input  wire       clk,
   input  wire       rst,
   input  wire       scan_en,
-  input  wire       allocate,       // take first_cell; only when first_valid
+  input  wire       allocate,       // takes first_cell if first_valid
   input  wire       return_valid,   // give return_cell back
   input  wire [7:0] return_cell,
   output wire       first_valid,
   output wire [7:0] first_cell,
-  output wire [7:0] second_cell,    // the cell after first_cell, valid when free_cells is 2 or more
+  output wire [7:0] second_cell,    // valid with two or more free
   output wire [8:0] free_cells
 );
 
-  // The search picks a cell and clears it from the bitmap in one cycle, and the picked cell enters the
-  // prefetch slots in the next. A pick starts whenever the slots and the pick in flight hold fewer than four
-  // cells, whatever this cycle allocates, so the bitmap never waits on the allocation. Returned cells go to the
-  // bitmap. The parking side starts writing at least three cycles after the last return, and from then on the
-  // slots hold two cells whenever two are free, so second_cell is known with first_cell.
+  // A pick clears its cell from the bitmap and enters the prefetch slots a cycle later, and picks run
+  // whenever the slots and the pick in flight hold fewer than four cells. Parking starts at least three
+  // cycles after the last return, and two free cells are then always in the slots, so second_cell is
+  // known with first_cell.
 
   integer group;
   integer position;
 
-  reg [255:0] free_map;        // free cells neither picked nor in the prefetch slots
+  reg [255:0] free_map;        // neither picked nor prefetched
   reg         pick_valid;
-  reg [15:0]  pick_path;       // one-hot choice at each level: quad, group, nibble, cell
+  reg [15:0]  pick_path;       // one-hot per level, quad to cell
   reg [3:0]   slot_valid;      // filled from slot 0 up
   reg [31:0]  slot_cell;
   reg [8:0]   free_count;
@@ -80,7 +79,7 @@ module pss_hold_free_list (
                                & cell_first[position];
   end
 
-  // chosen path, with the latest choice applied last
+  // Chosen path, latest choice last
   always @* begin
     group_cell = 64'd0;
     quad_nibble = 16'd0;
@@ -109,7 +108,7 @@ module pss_hold_free_list (
   wire [255:0] return_onehot;
   wire [255:0] map_next;
 
-  // found_onehot is zero on an empty bitmap, so the clear needs only the room in the slots
+  // found_onehot is zero on an empty bitmap, so the clear needs only the room in the slots.
   assign pick_room = ~slot_valid[3] & ~(slot_valid[2] & pick_valid);
   assign pick = pick_room & found;
   assign map_enable = rst | pick_room | return_valid;
@@ -124,7 +123,7 @@ module pss_hold_free_list (
     .gated_clk   (map_clock)
   );
 
-  // cells 0 to 3 start in the prefetch slots
+  // Cells 0 to 3 start in the prefetch slots.
   always @(posedge map_clock) begin
     if (rst)
       free_map <= {{252{1'b1}}, 4'b0000};

@@ -1,4 +1,4 @@
-// Per-context queue pointers of the hold buffer: head cell, tail cell and an occupied flag.
+// Queue pointers of the hold buffer, one pair per context.
 module pss_hold_queues #(
   parameter NUM_CONTEXTS = 32,
   parameter CONTEXT_BITS = 5
@@ -9,7 +9,7 @@ module pss_hold_queues #(
   input  wire [CONTEXT_BITS-1:0] queue_context,
   output reg  [7:0]              head_cell,       // of queue_context one cycle earlier
   output reg  [7:0]              tail_cell,
-  output reg                     occupied,        // the queue holds at least one linked packet
+  output reg                     occupied,        // holds a linked packet
   input  wire                    pointer_write,   // load new_head and new_tail
   input  wire [7:0]              new_head,
   input  wire [7:0]              new_tail,
@@ -65,8 +65,7 @@ module pss_hold_queues #(
   end
 
   // SELECTED QUEUE
-  // The selected pointers are registered because they address the SRAMs through further muxes. A write
-  // reaches them two cycles later, which is before the next operation can use them.
+  // A write reaches the registered pointers two cycles later, before the next operation can use them.
   reg [7:0] head_read;
   reg [7:0] tail_read;
   reg       occupied_read;

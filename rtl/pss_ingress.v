@@ -1,4 +1,4 @@
-// Ingress gearbox: packs one 128-bit pipe into 512-bit words queued in a single-port FIFO.
+// Ingress gearbox that packs one 128-bit pipe into 512-bit words.
 module pss_ingress (
   input  wire         clk,
   input  wire         rst,
@@ -31,11 +31,10 @@ module pss_ingress (
 );
 
   // INPUT REGISTER
-  // Every beat lands here first, and its packing and descriptor work are done in the next
-  // cycle from the register, so no input port reaches the entry or descriptor enables. A
-  // beat that cannot be taken waits here, and the port is closed in time for it.
+  // Every beat is packed a cycle after it lands here, to keep the input ports off the entry and
+  // descriptor enables. A beat that cannot be taken waits here, and the port closes in time for it.
   reg          port_ready;
-  reg          take_ready;             // a beat in the register can be taken now
+  reg          take_ready;             // beat can be taken now
   reg          full_flag;
   reg          in_valid;
   reg  [127:0] in_data;
@@ -97,8 +96,8 @@ module pss_ingress (
   end
 
   // PACKET WORD COUNT
-  // A descriptor is made when its first beat is taken. Its word count and completion
-  // follow one cycle after each beat, when the beat's word can be read from the buffer.
+  // A descriptor is made at its first beat. Its word count and completion follow one cycle after
+  // each beat, when the beat's word can be read from the buffer.
   wire       descriptor_full_next;
   wire       create = take & beat_first;
   wire       new_word = data_beat & ~beat_first & (next_lane == 2'd0);
@@ -192,28 +191,26 @@ module pss_ingress (
   );
 
   // OUTPUT ORDER
-  // Words leave in the order head, parked buffer entries, FIFO, other buffer
-  // entries. When the FIFO is empty the four oldest entries stay in the buffer and
-  // younger words are written past them, so a pop after a pause finds its next
-  // words without a macro read.
+  // Words leave in the order head, parked buffer entries, FIFO, other buffer entries. While the FIFO
+  // is empty the four oldest entries stay parked, so that a pop after a pause needs no macro read.
   reg          head_valid;
   reg  [511:0] head_data;
   reg  [63:0]  head_keep;
   reg          head_last;
-  reg          read_pending;           // macro read data arrives this cycle
+  reg          read_pending;           // macro read data lands now
   reg          read_last;
   reg          read_whole;
-  reg  [6:0]   fifo_count;             // words in the macros not yet in the head
+  reg  [6:0]   fifo_count;             // macro words not in the head
   reg  [5:0]   read_address;
   reg  [5:0]   write_address;
-  reg  [2:0]   parked;                 // oldest entries that go ahead of the FIFO, up to four
-  reg  [4:0]   write_open;             // one-hot place a write takes when the head is open
-  reg  [4:0]   write_held;             // and when it is held
-  reg          promised;               // a write is due this cycle whatever the pops
-  reg  [127:0] flag_line;              // last and whole of each FIFO word, newest in bits [1:0]
+  reg  [2:0]   parked;                 // oldest entries ahead of the FIFO
+  reg  [4:0]   write_open;             // write place, open head
+  reg  [4:0]   write_held;             // write place, held head
+  reg          promised;               // write due whatever the pops
+  reg  [127:0] flag_line;              // last and whole flags, newest low
 
-  // The pop arrives late in the cycle, so each choice below is worked out for an
-  // open head (empty or popped) and a held head first, and the pop picks one.
+  // The pop arrives late, so each choice below is worked out for an open head (empty or popped)
+  // and a held head, and the pop picks one.
   wire pop = w_pop & head_valid;
   wire head_open = ~head_valid | w_pop;
   wire fifo_empty = fifo_count == 7'd0;
@@ -223,13 +220,12 @@ module pss_ingress (
   wire next_in_buffer = parked_any | fifo_empty;
   wire bypass_ready = next_in_buffer & buffer_ready[0];
   wire bypass = head_open & bypass_ready;
-  wire land = head_open & read_pending;   // reads go out only for FIFO words
+  wire land = head_open & read_pending;   // only FIFO words are read
   wire head_load = bypass | land;
 
   // FIFO PORT
-  // A read lands one cycle later and is dropped if the head is not free then, to
-  // be read again. Reads go out only when a pop is likely next cycle: after a pop,
-  // a descriptor pop or an empty head. Writes take the cycles left over.
+  // A read lands one cycle later and is dropped, to be read again, if the head is not free then.
+  // Reads go out only when a pop is likely next cycle, and writes take the cycles left over.
   wire       last_landing = read_pending & count_one;
   wire [6:0] fifo_left = fifo_count - {6'd0, land};
   wire       fifo_left_empty = fifo_empty | (head_open & last_landing);
@@ -250,19 +246,17 @@ module pss_ingress (
   assign buffer_place_held = write_held;
 
   // PROMISED WRITE
-  // When the last FIFO word is read while the buffer is full, the next cycle
-  // needs no read for a pop and cannot bypass, so its write is promised now and
-  // ready counts the entry it frees. Only a read asked for by a descriptor pop
-  // alone gives way to it. A full buffer has five finished words, enough to park four.
+  // When the last FIFO word is read while the buffer is full, the next cycle's write is promised
+  // now, because that cycle needs no read and cannot bypass. Only a read asked for by a descriptor
+  // pop alone gives way to it.
   wire [2:0] buffer_count_next = buffer_count + {2'b00, word_start} - {2'b00, buffer_remove};
   wire       buffer_full_next = buffer_count_next == 3'd6;
   wire       one_left = (count_one & ~land) | (count_two & land);
   wire       promise = fifo_read & one_left & buffer_full_next;
 
   // WRITE PLACES
-  // A write parks the four entries ahead of it when the FIFO is empty, and goes
-  // behind the parked entries otherwise. The places are kept one-hot in flops for
-  // the next cycle, because they steer the 512-bit read mux.
+  // A write parks the four entries ahead of it when the FIFO is empty and goes behind them
+  // otherwise. The places are one-hot flops because they steer the 512-bit read mux.
   wire [2:0] parked_next = park ? 3'd4 : parked_left;
   wire [6:0] fifo_count_next = fifo_left + {6'd0, fifo_write};
   wire       empty_next = ~fifo_write & (fifo_empty | (land & count_one));
@@ -295,8 +289,8 @@ module pss_ingress (
   end
 
   // WORD FLAGS
-  // The flags move along one place at each write, so the oldest word in the
-  // macros always has its flags at the place given by the FIFO count.
+  // The flags move one place at each write, so the oldest macro word has its flags at the place
+  // given by the FIFO count.
   wire       flag_clock;
   wire [5:0] flag_place = land ? fifo_count[5:0] - 6'd2 : fifo_count[5:0] - 6'd1;
 
@@ -341,8 +335,8 @@ module pss_ingress (
   );
 
   // HEAD REGISTER
-  // The macro read data passes one 2-to-1 mux on its way into the head. The keep
-  // of a bypassed word comes from the oldest entry directly, off the late pop path.
+  // The macro read data passes one 2-to-1 mux into the head. The keep of a bypassed word comes from
+  // the oldest entry directly, off the late pop path.
   wire         head_clock;
   wire [511:0] head_source = ({512{bypass}} & buffer_word) | ({512{land}} & {sram_high, sram_low});
   wire         source_last = (bypass & first_last) | (land & read_last);
@@ -372,9 +366,8 @@ module pss_ingress (
   end
 
   // READY AND FULL
-  // The beat after this cycle's take needs a free entry when it starts a word, and a
-  // descriptor when it is a first beat. The port opens for a beat only when the beat it
-  // lands behind can be taken at the same edge, so the input register never overflows.
+  // The port opens for a beat only when the beat it lands behind can be taken at the same edge, so
+  // the input register never overflows.
   wire needs_entry = lane_after == 2'd0;
   wire entry_short = needs_entry & buffer_full_next & ~promise;
   wire take_ready_next = ~entry_short & ~(~open_after & descriptor_full_next);

@@ -1,22 +1,22 @@
-// Six word entries of one ingress pipe, packed beat by beat in place and kept in arrival order.
+// Word buffer of one ingress pipe, with six entries kept in arrival order.
 module pss_ingress_buffer (
   input  wire         clk,
   input  wire         rst,
   input  wire         scan_en,
-  input  wire         beat_write,         // a data beat lands in its lane at this edge
+  input  wire         beat_write,         // beat lands in its lane
   input  wire [1:0]   beat_lane,
   input  wire [127:0] beat_data,
-  input  wire         beat_allocate,      // the beat starts a word in a free entry
+  input  wire         beat_allocate,      // beat starts a word
   input  wire         beat_closes,
   input  wire         beat_last,
   input  wire         beat_whole,
   input  wire [5:0]   beat_count,         // bytes less one of a partial word
   input  wire         remove,
-  input  wire         open,               // the head is empty or popped
+  input  wire         open,               // head empty or popped
   input  wire [4:0]   place_open,         // one-hot place read out when open
   input  wire [4:0]   place_held,         // one-hot place read out otherwise
   output wire [2:0]   count,
-  output wire [4:0]   place_ready,        // places 0 to 4 hold finished words
+  output wire [4:0]   place_ready,        // finished words in places 0 to 4
   output wire [511:0] word,
   output wire         word_last,
   output wire         word_whole,
@@ -26,10 +26,10 @@ module pss_ingress_buffer (
 );
 
   reg  [5:0]  used;
-  reg  [35:0] order;                   // one-hot entry of each place, oldest in bits [5:0]
+  reg  [35:0] order;                   // one-hot entry per place, oldest low
   reg  [2:0]  length;
-  reg  [5:0]  packing;                 // entry of the latest beat, one-hot
-  reg         tail_open;               // youngest entry not yet a finished word
+  reg  [5:0]  packing;                 // latest beat's entry, one-hot
+  reg         tail_open;               // youngest entry still packing
   reg  [5:0]  last_flags;
   reg  [5:0]  whole_flags;
   wire [3071:0] entry_bus;
@@ -67,8 +67,8 @@ module pss_ingress_buffer (
   wire       partial_close = beat_closes & ~beat_whole;
 
   // ENTRIES
-  // Lane 3 stops at bit 505. Bits 511:506 take the beat's top bits, or the byte
-  // count less one when the word closes short of 64 bytes, since byte 63 is then unused.
+  // Lane 3 stops at bit 505. Bits 511:506 take the beat's top bits, or the byte count less one
+  // when the word closes short of 64 bytes, since byte 63 is then unused.
   genvar entry;
   genvar lane;
   generate
@@ -111,8 +111,7 @@ module pss_ingress_buffer (
   endgenerate
 
   // ARRIVAL ORDER
-  // Words leave from the oldest five places only, so a removal shifts the younger
-  // places down. Places beyond the length hold zero.
+  // Words leave from the oldest five places only, so a removal shifts the younger places down.
   wire [2:0]  length_kept = length - {2'b00, remove};
   wire [41:0] order_padded = {6'd0, order};
   wire [5:0]  at_or_after = {1'b1, place[4] | place[3] | place[2] | place[1] | place[0], place[3] | place[2] | place[1] | place[0], place[2] | place[1] | place[0], place[1] | place[0], place[0]};

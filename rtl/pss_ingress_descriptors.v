@@ -1,4 +1,4 @@
-// Descriptor FIFO of one ingress pipe: eight stages that move down one place at each pop.
+// Eight-stage descriptor FIFO of one ingress pipe, shifted down at each pop.
 module pss_ingress_descriptors (
   input  wire        clk,
   input  wire        rst,
@@ -7,7 +7,7 @@ module pss_ingress_descriptors (
   input  wire        create_barrier,
   input  wire [15:0] create_far,
   input  wire [7:0]  create_version,
-  input  wire        update,             // the youngest packet before this cycle's create has a new word or has ended
+  input  wire        update,             // youngest earlier packet updated
   input  wire [6:0]  update_words,
   input  wire        update_complete,
   input  wire        pop,
@@ -33,16 +33,15 @@ module pss_ingress_descriptors (
   reg        slot1_valid;
   reg  [7:0] slot0_age;
 
-  // Stage s in bits [W*s +: W], and stage 8 reads as zero
+  // Stage s at [W*s +: W], stage 8 zero
   wire [33*STAGES+32:0] fixed_bus;     // barrier, far, version, stamp
   wire [8*STAGES+7:0]   count_bus;     // words, complete
   wire [2*STAGES+1:0]   wraps_bus;
 
   // PLACEMENT
-  // The youngest descriptor is the packet still arriving, so its word count and
-  // completion are written wherever it sits after this cycle's pop. An update comes one
-  // cycle after its beat, so it can meet the create of the next packet, which goes one
-  // place further. A barrier is complete when created, a data packet by its last update.
+  // The youngest descriptor's word count and completion are written wherever it sits after this
+  // cycle's pop. An update comes a cycle after its beat and can meet the next packet's create,
+  // which then goes one place further.
   wire       pop_valid = pop & slot0_valid;
   wire [3:0] count_after_pop = count - {3'd0, pop_valid};
   wire [3:0] count_next = count_after_pop + {3'd0, create};
@@ -65,8 +64,8 @@ module pss_ingress_descriptors (
   end
 
   // STAGES
-  // Each stage keeps the timestamp of its creation and how many times the
-  // timestamp has wrapped since, so that the age saturates correctly at 255.
+  // Each stage keeps its creation timestamp and the number of wraps since, so that the age
+  // saturates correctly at 255.
   genvar stage;
   generate
     for (stage = 0; stage < STAGES; stage = stage + 1) begin : g_stage
@@ -96,7 +95,7 @@ module pss_ingress_descriptors (
         .gated_clk   (count_clock)
       );
 
-      // Load and shift never meet, nor load and write, and none selects during reset
+      // Load and shift never meet, nor load and write, and none selects during reset.
       wire take_new = load & ~clear;
       wire take_next = shift & ~clear;
       wire take_update = write & ~clear;

@@ -1,4 +1,4 @@
-// End-marker builder: builds each context's marker into its template rows and reads it out when due.
+// End-marker builder with its template SRAM and staging queue.
 module pss_marker #(
   parameter NUM_CONTEXTS = 32,
   parameter CONTEXT_BITS = 5
@@ -23,13 +23,13 @@ module pss_marker #(
   input  wire                    marker_pop
 );
 
-  reg                     request_seen;   // marker_request of the last cycle
-  reg                     ready_seen;     // marker_ready of the last cycle
-  reg                     read_high;      // row 2c+1 addressed, row 2c on read_data
+  reg                     request_seen;   // marker_request of last cycle
+  reg                     ready_seen;     // marker_ready of last cycle
+  reg                     read_high;      // row 2c+1 addressed
   reg                     capture_high;   // row 2c+1 on read_data
   reg  [CONTEXT_BITS-1:0] read_context;
 
-  wire                    read_low;       // row 2c addressed, marker_context valid
+  wire                    read_low;       // row 2c addressed, context valid
   wire                    slot_free;
   wire                    reading;
   wire                    row_write;
@@ -65,15 +65,15 @@ module pss_marker #(
   );
 
   // REQUEST ACCEPT
-  // A request is taken when the port is free for its two reads and a staging entry is left for it after
-  // the markers staged and in flight. A pop in this cycle frees an entry in time, so marker_ready
-  // depends on marker_pop within the cycle.
+  // A request is taken when the port is free for its two reads and a staging entry is left after
+  // the markers staged and in flight. A pop frees an entry in time, so marker_ready depends on
+  // marker_pop within the cycle.
   assign slot_free = ~second_valid & ~(head_valid & (read_high | capture_high));
   assign marker_ready = ~rst & ~read_low & (slot_free | (marker_pop & head_valid));
 
   // READ PIPELINE
-  // The request arrives late in its cycle, so it goes into a flop of its own and the accept is
-  // formed one cycle later, in the cycle that reads row 2c. The context comes in that cycle.
+  // The request arrives late, so it is registered and accepted one cycle later, in the cycle that
+  // reads row 2c and takes the context.
   always @(posedge clk) begin
     if (rst) begin
       request_seen <= 1'b0;
@@ -129,9 +129,8 @@ module pss_marker #(
   );
 
   // MARKER PORT
-  // marker_soon is high when a marker's second row is being read, when a row completes a marker
-  // behind the head, or when a second marker waits behind the head, so marker_valid is high in the
-  // next cycle whether or not the head is popped now.
+  // marker_soon is high whenever marker_valid will be high in the next cycle, whether or not the
+  // head is popped now.
   assign marker_valid = port_valid;
   assign marker_soon = read_high | (capture_high & head_valid) | second_valid;
   assign marker_data = {64'b0, port_data};

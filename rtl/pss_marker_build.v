@@ -12,10 +12,10 @@ module pss_marker_build #(
   input  wire [511:0]            build_template,  // stable until build_done
   output wire                    build_done,
   output wire [CONTEXT_BITS-1:0] build_context,
-  output wire                    row_write,       // a finished row waits for the port
+  output wire                    row_write,       // finished row waits for the port
   output wire [CONTEXT_BITS:0]   row_address,
   output wire [255:0]            row_data,
-  input  wire                    port_free        // the row is written in this cycle
+  input  wire                    port_free        // row written this cycle
 );
 
   localparam IDLE = 2'd0;
@@ -48,7 +48,7 @@ module pss_marker_build #(
   wire [255:0]            row_low;
   wire [255:0]            row_high;
 
-  // Byte b of a word is bits [8b+7:8b], so a 16-bit field in network order has its high byte in the low bits.
+  // A 16-bit field in network order has its high byte in the low bits of the word.
   function [15:0] network_order;
     input [15:0] value;
     network_order = {value[7:0], value[15:8]};
@@ -95,8 +95,8 @@ module pss_marker_build #(
   end
 
   // WORD COUNTER
-  // IPv4 sums words 0 to 9 of the header. IPv6 sums words 4 to 27, from the source address to the TEID.
-  // Four steps after the last word add it and fold the carries.
+  // IPv4 sums header words 0 to 9, and IPv6 sums words 4 to 27 (source address to TEID). Four more
+  // steps add the last word and fold the carries.
   always @(posedge clk) begin
     if (start)
       word_index <= build_ipv6 ? 5'd4 : 5'd0;

@@ -2,9 +2,9 @@
 module pss_marker_checksum (
   input  wire        clk,
   input  wire        scan_en,
-  input  wire        clear,         // load start_value, empty the word register
+  input  wire        clear,         // loads start_value, clears word
   input  wire [15:0] start_value,
-  input  wire        enable,        // register word and add the previous one
+  input  wire        enable,        // registers word, adds previous
   input  wire [15:0] word,
   output wire [15:0] sum            // once the carries are folded
 );
@@ -27,9 +27,8 @@ module pss_marker_checksum (
   );
 
   // BYTE LANES
-  // Each byte lane adds its carry-in from the other lane's previous addition, so the carry chain is
-  // eight bits long. After the last word has been added, three more additions of zero leave both
-  // carries at zero.
+  // Each lane takes its carry-in from the other lane's previous addition, to keep the carry chain
+  // eight bits long. Three more additions of zero after the last word clear both carries.
   assign next_low = {1'b0, low_sum} + {1'b0, word_register[7:0]} + {8'b0, high_carry};
   assign next_high = {1'b0, high_sum} + {1'b0, word_register[15:8]} + {8'b0, low_carry};
 

@@ -4,19 +4,19 @@ module pss_marker_stage (
   input  wire         rst,
   input  wire         scan_en,
   input  wire         capture_low,    // row 2c on read_data
-  input  wire         capture_high,   // row 2c+1 on read_data, the marker completes
+  input  wire         capture_high,   // row 2c+1, the marker completes
   input  wire [255:0] read_data,
   input  wire         pop,
   output wire         head_valid,
   output wire         second_valid,
-  output wire         port_valid,     // a marker is on the port, staged or live
+  output wire         port_valid,     // marker staged or live
   output wire [447:0] port_data,
   output wire         port_ipv6
 );
 
   reg          head_full;
   reg          second_full;
-  reg          live;                 // the marker on the port comes from read_data
+  reg          live;                 // port marker from read_data
   reg  [255:0] head_low;
   reg  [192:0] head_high;            // IP version in bit 192
   reg  [255:0] second_low;
@@ -36,10 +36,9 @@ module pss_marker_stage (
   wire         second_high_clk;
 
   // ENTRY SELECT
-  // A row goes to the second entry only while the head holds a marker that stays, and the second entry
-  // moves up on a pop, with a row captured in that cycle written in its place. The accept rule of the
-  // parent leaves at most one marker staged while a row is captured, so the row never finds both
-  // entries full.
+  // A row goes to the second entry only while the head holds a marker that stays. The parent's
+  // accept rule leaves at most one marker staged while a row is captured, so the row never finds
+  // both entries full.
   assign pop_head = pop & head_full;
   assign pop_live = pop & live;
   assign to_second = head_full & ~pop_head;
@@ -105,8 +104,8 @@ module pss_marker_stage (
   end
 
   // OCCUPANCY
-  // A marker whose second row arrives while the head is empty is offered live in that cycle. Popped
-  // then, it never occupies the head. Otherwise its rows are captured as usual and it stays staged.
+  // A marker whose second row arrives while the head is empty is offered live in that cycle, and
+  // stays staged as usual unless it is popped then.
   assign head_full_next = second_full | to_second | (capture_high & ~pop_live);
 
   always @(posedge clk) begin

@@ -2,10 +2,10 @@
 module pss_sram_256x32 (
   input  wire         clk,
   input  wire         enable,      // chip enable
-  input  wire         write,       // write when enabled, else read
+  input  wire         write,       // else read
   input  wire [7:0]   address,
   input  wire [31:0] write_data,
-  output wire [31:0] read_data  // valid in the cycle after a read
+  output wire [31:0] read_data  // valid a cycle after a read
 );
 
   fakeram7_256x32 macro (

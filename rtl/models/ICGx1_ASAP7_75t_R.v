@@ -1,4 +1,4 @@
-// Simulation model of the kit's ICGx1 cell for the project's own simulations.
+// Simulation model of the kit's ICGx1 clock-gating cell.
 module ICGx1_ASAP7_75t_R (
   input  wire CLK,
   input  wire ENA,

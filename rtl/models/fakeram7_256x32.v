@@ -1,4 +1,4 @@
-// Simulation model of the fakeram7_256x32 macro: read data changes only on a read.
+// Simulation model of the fakeram7_256x32 macro, whose read data changes only on a read.
 module fakeram7_256x32 (
   input  wire         clk,
   input  wire         ce_in,

@@ -1,4 +1,4 @@
-// Simulation model of the fakeram7_64x256 macro: read data changes only on a read.
+// Simulation model of the fakeram7_64x256 macro, whose read data changes only on a read.
 module fakeram7_64x256 (
   input  wire         clk,
   input  wire         ce_in,

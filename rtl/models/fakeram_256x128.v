@@ -1,4 +1,4 @@
-// Simulation model of the fakeram_256x128 macro: read data changes only on a read.
+// Simulation model of the fakeram_256x128 macro, whose read data changes only on a read.
 module fakeram_256x128 (
   input  wire         clk,
   input  wire         ce_in,
