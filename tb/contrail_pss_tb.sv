@@ -1,3 +1,4 @@
+// Self-checking top-level testbench of contrail_pss.
 module contrail_pss_tb;
   timeunit 1ns;
   timeprecision 1ps;

@@ -1,13 +1,15 @@
+// AXI4-Lite master and checker of the testbench.
+
   // AXI4-LITE MASTER STATE
-  int axil_skew;                  // largest random delay of a channel, 0 for none
-  int axil_response_delay;        // largest random delay of bready and rready
+  int axil_skew;                  // largest channel delay
+  int axil_response_delay;        // largest bready and rready delay
   longint axil_aw_cycle;
   longint axil_w_cycle;
   longint axil_b_cycle;
   longint axil_r_cycle;
   longint axil_ar_cycle;
-  longint axil_start_cycle;       // cycle in which the last access was first presented
-  bit axil_taken;                 // the last access had its address, and data, accepted
+  longint axil_start_cycle;       // cycle the last access began
+  bit axil_taken;                 // last access taken
   bit [1:0] axil_b_response;
   int axil_reads_accepted;
   int axil_write_addresses;
@@ -26,8 +28,8 @@
   int axil_edges_since_rise;
   longint axil_fall_cycle;
   longint axil_rise_cycle;
-  bit axil_armed;                 // judged once axil_rst_n has fallen
-  longint axil_edge_cycle;        // latest clk cycle that was also an axil_clk edge
+  bit axil_armed;                 // judged once axil_rst_n fell
+  longint axil_edge_cycle;        // last shared clk edge
 
   task automatic axil_init();
     axil_skew = 0;
@@ -60,8 +62,8 @@
   endtask
 
   // AXI4-LITE CHECKER
-  // Runs from the clk engine on the clk edges that are also axil_clk rising edges.
-  // Outputs are low from axil_clk edge 3 after the fall until edge 3 after the rise, edge 1 sampling the new level.
+  // Outputs must be low from axil_clk edge 3 after the reset falls until edge 3 after it rises, where
+  // edge 1 samples the new level. The clk engine calls this on the edges shared with axil_clk.
   task automatic sample_axil(input longint now);
     if (axil_reset_active && !axil_rst_n && now > axil_fall_cycle) begin
       axil_edges_since_fall++;
@@ -92,7 +94,7 @@
       fail("rvalid fell or the read data changed before rready");
     end
 
-    // a forgotten transfer is never answered
+    // A forgotten transfer is never answered.
     if (bvalid && (axil_write_responses >= axil_write_addresses || axil_write_responses >= axil_write_data)) begin
       fail("bvalid high with no write open");
     end
@@ -134,8 +136,8 @@
   endtask
 
   // AXI4-LITE WRITE
-  // The master drives a tenth of a period after each edge, so every process sees its inputs settled at the edge.
-  // Returns with aborted set when the AXI4-Lite reset falls, as the master is reset with the port.
+  // The master drives a tenth of a period after each edge, so every process sees its inputs settled
+  // at the edge. A fall of the AXI4-Lite reset aborts the access, because the master is reset with the port.
   task automatic axil_write_timed(input int address, input bit [31:0] data, input bit [3:0] strobe,
                                   input int address_delay, input int data_delay, input int response_delay,
                                   output bit [1:0] response, output bit aborted);
@@ -247,7 +249,6 @@
   endtask
 
   // AXI4-LITE SERVERS
-  // Tests hand their accesses to these two processes, so that each call site stays small.
   bit write_request;
   int write_request_address;
   bit [31:0] write_request_data;

@@ -1,3 +1,5 @@
+// Constants, shared state and reference models of the testbench.
+
   // LIMITS
   localparam int MAX_PACKETS = 131072;
   localparam int MAX_HANDOVERS = 1024;
@@ -62,9 +64,8 @@
   longint watchdog_cycles;
   bit [31:0] random_state;
   int num_contexts;
-  int barrier_margin;             // cycles a barrier may wait in its pipe before the head
+  int barrier_margin;             // allowed barrier wait in cycles
 
-  // Ends the run at the first failure.
   function automatic void fail(input string reason);
     $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
     $finish;
@@ -358,7 +359,7 @@
     return 2;
   endfunction
 
-  // The reset runs hold both resets high from time 0 and begin from whatever state the registers take
+  // The reset runs hold both resets high from time 0 and begin from whatever state the registers take.
   function automatic bit starts_released();
     return test_name inside {"reset_core", "reset_axil", "reset_both"};
   endfunction
@@ -403,7 +404,7 @@
     clear_core_expectations();
   endtask
 
-  // The core reset clears every context, packet and counter.
+  // Expectations after a core reset
   task automatic clear_core_expectations();
     for (int c = 0; c < 32; c++) begin
       index_handover[c] = 0;

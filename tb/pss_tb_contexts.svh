@@ -1,8 +1,9 @@
+// Handover runs over many contexts at once.
+
   // EVERY CONTEXT
-  // Round 0 gives every context random fields and closes it by timeout. Round 1 gives each context the
-  // complement of its round 0 fields and closes it by barriers behind a stalled egress. Across the two rounds
-  // every bit of every CTX_FAR is read as 1 and as 0. Round 2 closes every context by timeout again, with a
-  // tick of one cycle, so that a timer started a few cycles early or late is seen.
+  // Round 0 closes every context by timeout and round 1 by barriers with complemented fields, so every
+  // CTX_FAR bit is read as 1 and as 0. Round 2 times out again on a one-cycle tick, to catch a timer
+  // started a few cycles early or late.
   bit [15:0] sweep_far [32];
   bit [7:0] sweep_old [32];
   bit [7:0] sweep_new [32];
@@ -37,7 +38,7 @@
     string label;
     bit by_timeout;
 
-    // The timeouts expire only after the last create
+    // Timeouts expire after the last create
     by_timeout = round != 1;
     tick_cycles = round == 0 ? 16 : round == 1 ? 64 : 1;
     timeout = by_timeout ? (num_contexts * 200 + 800) / tick_cycles : 4000;
@@ -46,7 +47,7 @@
     set_ready_mode(0);
     label = by_timeout ? "every context, timeout" : "every context, barriers";
 
-    // create every context, three barriers, a new-version packet on the fourth pipe and two more packets
+    // Contexts with a parked packet
     // The fourth pipe carries nothing else of the FAR, because its old-version packets would pass the parked one.
     next_park_sure = 1'b1;
     for (int c = 0; c < num_contexts; c++) begin
@@ -90,7 +91,7 @@
       fail("bench: the creates of every context overran the first timeout");
     end
 
-    // status and fields of every context
+    // Status and fields of every context
     for (int c = 0; c < num_contexts; c++) begin
       h = group[c];
       queued = 0;
@@ -104,8 +105,7 @@
     end
 
     if (by_timeout) begin
-      // More packets while waiting, the last ones shortly before each timeout, after earlier contexts
-      // have emptied their queues
+      // More packets before the timeouts
       for (int c = 0; c < num_contexts; c++) begin
         void'(send_handover_packet((missing[c] + random_range(1, PIPES - 1)) % PIPES, group[c], random_range(1, 128),
                                    cycle + random_range(0, 200)));
@@ -116,7 +116,7 @@
                                    ho_expiry_min[h] - random_range(100, 300)));
       end
 
-      // each timeout within its tick
+      // Each timeout within its tick
       for (int c = 0; c < num_contexts; c++) begin
         h = group[c];
         wait_marker(h, 20000);
@@ -126,7 +126,7 @@
         end
       end
     end else begin
-      // last barriers in random order while the egress is stalled, so the markers queue up
+      // Last barriers, egress stalled
       for (int c = 0; c < num_contexts; c++) begin
         order.push_back(c);
       end
@@ -149,9 +149,9 @@
   endtask
 
   // PARK WAITING WHEN THE MARKER LEAVES
-  // A long packet of one context parks slowly from its pipe and keeps the hold buffer busy. Meanwhile the
-  // only new-version packet of a second context is decided for parking on another pipe, and that context's
-  // marker leaves. Its queue count includes the waiting park, and it must release that packet after the park.
+  // A long packet of one context keeps the hold buffer busy while the only new-version packet of a second
+  // context is decided for parking and that context's marker leaves. The second context must count the
+  // waiting park and release its packet after it.
   task automatic park_pending_at_marker(input int index, input int slow, input int pending, input int last);
     int owner;
     int h;
@@ -204,9 +204,8 @@
   endtask
 
   // DESCRIPTOR QUEUES FILLED
-  // With the egress stalled each pipe queues packets until its eight descriptors are taken, and the
-  // youngest packet is still arriving when the queue fills. Lengths of one to seven words cover every word
-  // count in every stage. Odd rounds drain at a random rate, so pops meet arrivals at every fill level.
+  // With the egress stalled, each pipe queues packets of one to seven words until its eight descriptors are
+  // taken. Odd rounds drain at a random rate, so that pops meet arrivals at every fill level.
   task automatic fill_descriptor_queues(input int rounds);
     int length;
     for (int r = 0; r < rounds; r++) begin
@@ -230,12 +229,9 @@
   endtask
 
   // RELEASE ROUND-ROBIN
-  // Contexts spread over the index range park a few packets each, and their last barriers come in while the
-  // egress is stalled, so that they release together. Once every end marker of the group has left, between two
-  // released packets of one context every other context of the group that still has a packet to come must send
-  // exactly one. The specification fixes neither the direction of the rotation nor the context it starts from,
-  // so only the rotation is judged. A create on a spare context is started as the egress resumes, so that its
-  // marker build meets the marker reads of the group.
+  // Contexts spread over the index range park a few packets each and release together once a stalled egress
+  // resumes. Between two released packets of one context, every other context with a packet still to come
+  // must send exactly one, in either rotation and from any start.
   task automatic release_round_robin(input int indices [$], input int counts [$], input int spare,
                                      input int resume_delay, input string label);
     int group [$];
@@ -243,7 +239,7 @@
     int h;
     int extra;
 
-    // park the packets of every context
+    // Park every context's packets
     set_gaps(0);
     set_ready_mode(0);
     next_park_sure = 1'b1;
@@ -267,7 +263,7 @@
       expect_status(indices[k], STATE_WAITING, 0, int'(4'hF & ~(4'd1 << missing[k])), counts[k], label);
     end
 
-    // last barriers behind a stalled egress
+    // Last barriers, egress stalled
     order_log.delete();
     order_log_enable = 1'b1;
     set_ready_mode(2);
@@ -277,7 +273,7 @@
     wait_pipes_empty(1000, label);
     run_cycles(40);
 
-    // create beside the marker reads
+    // Create beside the marker reads
     extra = new_handover(fresh_far(), 8'd7, 8'd8, 1'b1, {label, ", built beside the marker reads"});
     if (index_handover[spare] != 0) begin
       wait_state(spare, STATE_IDLE, 20000, label);
@@ -297,7 +293,7 @@
     order_log_enable = 1'b0;
     check_release_rotation(group, label);
 
-    // the spare context's marker
+    // Marker of the spare context
     send_barriers(extra, 0);
     wait_marker(extra, 2000);
     wait_closed(extra, 2000);
@@ -315,7 +311,7 @@
     int judged;
     string order;
 
-    // release owner of each egress packet
+    // Owner of each egress packet
     foreach (group[k]) begin
       marker_at[group[k]] = -1;
       last_at[group[k]] = -1;
@@ -351,7 +347,7 @@
     end
     $display("RELEASE_ORDER %s: contexts%s", label, order);
 
-    // one packet of every other context between two of one context
+    // Rotation check
     judged = 0;
     for (int i = settled; i < owner.size(); i++) begin
       if (owner[i] != 0) begin
@@ -387,9 +383,9 @@
   endfunction
 
   // PARK BEHIND A STALLED RELEASE
-  // A release is held by a stalled egress while a new-version packet of a second context waits to park, and a
-  // 4,096-byte packet behind it fills the pipe, because neither may leave before the park. Only that pipe stops
-  // taking beats, and every packet leaves in order once the egress resumes.
+  // A stalled egress holds a release while a new-version packet of a second context waits to park and a
+  // 4,096-byte packet behind it fills the pipe. Only that pipe stops, and every packet leaves in order once
+  // the egress resumes.
   task automatic park_behind_stalled_release();
     int owner;
     int h;
@@ -412,7 +408,7 @@
     next_park_sure = 1'b0;
     filler = send_packet(0, 16'h05F0, 8'd0, 4096);
 
-    // pipe 0 full, the others open
+    // Pipe 0 full, others open
     waited = 0;
     while (!(in_valid[0] && !in_ready[0] && drive_id[0] == filler)) begin
       @(posedge clk);
@@ -435,9 +431,9 @@
   endtask
 
   // MARKER READS BESIDE A BUILD
-  // Four markers are completed in one cycle while the create of a fifth context is building its marker. The
-  // lead of the create over the barriers moves the build's two row writes across the eight template reads of
-  // the four markers, one cycle a step, so that each write in turn meets the first read.
+  // Four markers complete in one cycle while a fifth context builds its marker. The create's lead over the
+  // barriers steps the build's two row writes across the eight template reads, so that each write in turn
+  // meets the first read.
   task automatic markers_beside_build(input bit [15:0] far, input int lead);
     int group [4];
     int index;
@@ -471,8 +467,8 @@
   endtask
 
   // PIPE FILLED BEHIND A HELD PACKET
-  // A 4,096-byte packet is cut through and then held by the egress, so the next packet of its pipe fills the
-  // pipe behind it. Only that pipe stops taking beats, and both packets leave whole once the egress resumes.
+  // A 4,096-byte packet is cut through and then held by the egress while the next packet fills its pipe.
+  // Only that pipe stops, and both packets leave whole once the egress resumes.
   task automatic fill_behind_held_packet();
     int first;
     int second;
@@ -503,9 +499,8 @@
   endtask
 
   // TIMEOUTS ON ONE TICK
-  // Contexts created within one tick of 2,048 cycles time out together, mostly on the same tick, while the egress
-  // is stalled, so that more end markers wait than the marker staging holds. Each has one packet parked on a pipe
-  // whose barrier came in.
+  // Contexts created within one tick of 2,048 cycles time out together behind a stalled egress, so that more
+  // end markers wait than the staging holds. Each has one packet parked on a pipe whose barrier came in.
   task automatic timeouts_on_one_tick(input int count);
     int group [16];
     longint expiry;
@@ -539,9 +534,8 @@
   endtask
 
   // MARKERS IN TURN
-  // Six handovers are completed one after another while the egress is stalled, each last barrier reaching the
-  // head of its pipe three cycles after the one before. Completing barriers get the template port oldest first,
-  // so the end markers must leave in the order of completion.
+  // Six handovers complete three cycles apart behind a stalled egress. The end markers must leave in the order
+  // of completion, because completing barriers get the template port oldest first.
   task automatic markers_in_turn();
     int group [6];
     int pipes [6];
@@ -575,10 +569,9 @@
   endtask
 
   // MARKER AT A PACKET BOUNDARY
-  // A 4,096-byte packet of pipe 1 is cut through, and a complete packet of 2,049 to 2,064 bytes waits on pipe 0
-  // behind it. The last barrier reaches the head near the end of the long packet, one cycle later a step. The
-  // waiting packet cannot end before the marker is staged, so it must not start ahead of the marker, and the
-  // latency check of the run judges each case.
+  // A complete packet of 2,049 to 2,064 bytes waits on pipe 0 behind a cut-through 4,096-byte packet of pipe 1,
+  // and the last barrier reaches the head near the end of the long packet, one cycle later each step. The
+  // waiting packet cannot end before the marker is staged, so it must not start ahead of the marker.
   task automatic marker_at_boundary(input bit [15:0] far, input int offset);
     int h;
     int big;

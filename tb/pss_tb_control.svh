@@ -1,3 +1,5 @@
+// Register access, context status and latency checks of the testbench.
+
   // SETTINGS
   task automatic set_timing(input int tick, input int timeout, input int guard);
     write_register(ADDRESS_TICK, tick);
@@ -313,9 +315,9 @@
   endtask
 
   // END-MARKER LATENCY
-  // A barrier reaches the head two cycles after its handshake, or once the item before it in its pipe has gone:
-  // a forwarded packet at its first egress beat, a barrier a cycle after it, and a completing barrier three cycles
-  // before its marker. Behind a packet that may have been parked the arrival is unknown.
+  // A barrier reaches the head two cycles after its handshake, or once the item before it in its pipe has gone
+  // (a forwarded packet at its first egress beat, a barrier a cycle after it, a completing barrier three cycles
+  // before its marker). Behind a packet that may have been parked the arrival is unknown.
   longint head_cycle [MAX_PACKETS];
   bit head_known [MAX_PACKETS];
 
@@ -392,7 +394,7 @@
         high = middle - 1;
       end
     end
-    // a packet whose first beat leaves in the cycle after the head was granted before it
+    // A packet whose first beat leaves in the cycle after the head was granted before it
     if (egress_first.size() > 0 && egress_first[low] <= head + 1 && egress_last[low] > head) begin
       start = egress_last[low] - 1;
     end
@@ -402,7 +404,7 @@
     return ho_marker_cycle[h] - start;
   endfunction
 
-  // Shows what the ports saw around a slow end marker.
+  // Port trace around a slow end marker
   task automatic explain_latency(input int h);
     int id;
     int previous;

@@ -1,3 +1,5 @@
+// Reset checks and reset runs of the testbench.
+
   // CORE RESET WINDOW CHECKS
 
   task automatic check_core_reset(input longint now);
@@ -5,7 +7,7 @@
       return;
     end
 
-    // stream neighbours reset with the core and restart with a first beat
+    // Neighbours restart with the core
     if (now == core_fall_cycle + 1) begin
       background_saved = background_enable;
       background_enable = 4'd0;
@@ -18,7 +20,7 @@
       end
     end
 
-    // ports closed, edge 1 being the first clk edge that samples rst_n low
+    // Ports closed, edge 1 sampling rst_n low
     if (!core_closed && now > core_fall_cycle && in_ready == 4'd0) begin
       core_closed = 1'b1;
     end
@@ -34,7 +36,7 @@
       end
     end
 
-    // core flops cleared at edge 8
+    // Core flops cleared at edge 8
     if (now == core_fall_cycle + 9) begin
       for (int id = 1; id <= packet_total; id++) begin
         if (packet_state[id] == PACKET_SENDING || packet_state[id] == PACKET_SENT) begin
@@ -51,7 +53,7 @@
       fail($sformatf("m_axis_tvalid high at edge %0d after rst_n fell, before the ports opened", now - core_fall_cycle - 1));
     end
 
-    // ports open by edge 5 after rst_n rises
+    // Ports open by edge 5
     // After a pulse shorter than the closing, the ports count as open again only once they have closed.
     if (rst_n && now > core_rise_cycle && core_closed && now > core_fall_cycle + 8 && !core_reopened) begin
       if (in_ready == 4'hF) begin
@@ -162,7 +164,7 @@
     end
   endtask
 
-  // The ports open, and the core reset leaves its registers, counters and contexts cleared
+  // Recovery after a reset
   task automatic recover_from(input int kind, input string reason);
     if (kind != RESET_AXIL) begin
       wait_core_reopened(100);
@@ -177,7 +179,7 @@
     return (after + 1 - axil_edge_cycle) % 2 == 0 ? after + 1 : after + 2;
   endfunction
 
-  // The core reset opens the port at the first axil_clk edge after its edge 4, the AXI4-Lite reset at its edge 3
+  // The core reset opens the port at the first axil_clk edge after its edge 4, the AXI4-Lite reset at its edge 3.
   function automatic longint axil_open_cycle(input int kind);
     longint core_open;
     longint axil_open;
@@ -197,15 +199,15 @@
     return axil_aw_cycle > axil_w_cycle ? axil_aw_cycle : axil_w_cycle;
   endfunction
 
-  // clk cycles from the first axil_clk edge that saw the access to the edge that took it
+  // Cycles an access waits
   function automatic longint access_wait(input bit write);
     return access_taken(write) - axil_edge_after(axil_start_cycle);
   endfunction
 
   // RESET FROM THE START STATE
-  // Every register starts at a random value with both resets high. The resets then come at their minimum
-  // lengths, alone in the order given or together, and the block must read as after a reset of both. Between
-  // two lone resets the core carries packets, because the domain not yet reset must not hold it back.
+  // Every register starts at a random value, and the resets then come at their minimum lengths, alone or
+  // together. The core carries packets between two lone resets, because the domain not yet reset must not
+  // hold it back.
   task automatic reset_from_start(input int first, input longint limit);
     watchdog_cycles = limit;
     set_ready_mode(2);
@@ -227,7 +229,7 @@
     expect_reset_registers(1'b0);
   endtask
 
-  // The outputs of a domain are judged from the fall of its reset
+  // A domain's outputs are judged from the fall of its reset.
   task automatic reset_from_start_armed(input int kind);
     fork
       reset_pulse(kind, 0.4);
@@ -257,9 +259,8 @@
   endtask
 
   // FIRST ACCESS AFTER A RESET
-  // A write and a read are presented at each axil_clk edge from the rise of the reset until past the edge at
-  // which the port opens. Each must be taken as soon after the opening as on an idle port, answered OKAY, and
-  // see the registers as the reset left them.
+  // A write and a read are presented at each axil_clk edge from the rise of the reset until past the opening.
+  // Each must be taken as soon after the opening as on an idle port, answered OKAY, and see the reset values.
   int idle_write_wait;
   int idle_read_wait;
 
@@ -335,9 +336,8 @@
   endtask
 
   // RESET IN EACH CYCLE OF A TRANSFER BETWEEN THE CLOCKS
-  // A register write, a register read and a create each cross from axil_clk to clk and back. The reset falls
-  // in every clk cycle from before the transfer is presented until after its response, so every step of the
-  // reset meets every step of the transfer, in both axil_clk phases. The create is on an IPv6 template, whose
+  // A register write, a register read and a create each cross to clk and back while the reset falls in
+  // every clk cycle of the transfer, in both axil_clk phases. The create uses an IPv6 template because its
   // marker takes the longer build.
   localparam int TRANSFER_WRITE = 0;
   localparam int TRANSFER_READ = 1;
@@ -412,7 +412,7 @@
     wait_marker(h, 500);
   endtask
 
-  // The marker builder and the template RAM serve a new create once the reset has ended
+  // Create served after a reset
   task automatic create_after_reset(input string reason);
     int h;
     template_base = '0;
@@ -420,7 +420,7 @@
     complete_handover(h);
   endtask
 
-  // A transfer with no reset, whose length sets the span of the sweep
+  // Transfer without reset
   task automatic plain_transfer(input int transfer, output int span);
     prepare_transfer(transfer);
     @(posedge axil_clk);
@@ -439,7 +439,7 @@
   endtask
 
   // A transfer taken after the core reset is served, and one open at the closing is answered SLVERR
-  // unless it was answered before
+  // unless it was answered before.
   task automatic judge_core_transfer(input int transfer, input string reason);
     longint answered;
     answered = transfer_answered(transfer);
@@ -469,7 +469,7 @@
   endtask
 
   // A transfer answered before the reset stands. One cut by it is lost, except that one taken whole may
-  // still complete in the core. The first access after the reset reads the outcome.
+  // still complete in the core.
   task automatic judge_axil_transfer(input int transfer, input string reason);
     bit [31:0] data;
     int state;
@@ -521,7 +521,7 @@
     recover_from(RESET_AXIL, reason);
   endtask
 
-  // Only a transfer answered before both resets fell has an outcome, and the core reset clears it
+  // Only a transfer answered before both resets fell has an outcome, and the core reset clears it.
   task automatic judge_both_transfer(input int transfer, input string reason);
     if (!transfer_aborted && (transfer_response != OKAY
                               || (transfer == TRANSFER_READ && transfer_data[15:0] != transfer_value))) begin
@@ -605,8 +605,8 @@
   endtask
 
   // THE CORE THROUGH AN AXI4-LITE RESET
-  // No ingress port closes, the egress keeps sending, and the marker of a handover whose barriers arrive in the
-  // reset leaves before it ends. The reset is held long enough for the marker.
+  // No ingress port closes, the egress keeps sending, and the marker of a handover completed in the reset
+  // leaves before it ends.
   task automatic core_through_axil_reset();
     int h;
     longint beats;

@@ -1,3 +1,5 @@
+// Stream drivers, egress checks and scenario waits of the testbench.
+
   // PACKET RECORDS
   int packet_total;
   int packet_pipe [MAX_PACKETS];
@@ -19,7 +21,7 @@
   longint packet_out_first [MAX_PACKETS];
   longint packet_out_last [MAX_PACKETS];
 
-  // Defaults taken by packets made from now on
+  // Defaults for new packets
   int next_drop;
   bit next_park_sure;
   bit next_gapless;
@@ -56,7 +58,7 @@
 
   // EGRESS ORDER LOG
   bit order_log_enable;
-  int order_log [$];              // packets by identifier, end markers as minus their handover
+  int order_log [$];              // packet identifiers, markers negated
 
   // BACKGROUND TRAFFIC
   bit [3:0] background_enable;
@@ -67,13 +69,13 @@
   int background_handover_percent;
   bit [15:0] background_far_base;
 
-  // Nothing is judged before the first reset has acted
+  // Nothing is judged before the first reset has acted.
   bit bench_armed;
 
   // CORE RESET WINDOW
   bit core_reopened;
   bit core_closed;
-  int restart_packets [PIPES];    // first packets of the neighbours after a core reset
+  int restart_packets [PIPES];    // first packets after a reset
   bit [3:0] background_saved;
   bit core_reset_active;
   longint core_fall_cycle;
@@ -757,8 +759,8 @@
     end
   endtask
 
-  // Every packet has left or was allowed to drop, and every due marker has left.
-  // The quiet time covers a release that starts late because dropped packets are still being freed.
+  // Every packet has left or was allowed to drop, and every due marker has left. The quiet time covers
+  // a release that starts late because dropped packets are still being freed.
   task automatic settle(input int limit, input string reason);
     int id;
     int h;
@@ -789,9 +791,8 @@
 
   // PIPE ROUND-ROBIN
   // Between two packets of one pipe, every other pipe that had a complete packet waiting sends at least one.
-  // A packet counts as complete when its last beat came in at least 12 cycles before the first beat ahead of
-  // it left, which covers the completion and grant stages with margin. A stretch that holds a packet that may
-  // have been cut through is not judged, because a full pipe's cut goes out of turn.
+  // A packet is complete 12 cycles after its last beat, which covers the completion and grant stages with
+  // margin, and a stretch with a possible cut-through is not judged because a full pipe's cut goes out of turn.
   function automatic void check_pipe_rotation();
     int judged;
     int next;

@@ -1,3 +1,5 @@
+// Runs of the testbench, one task per run name.
+
   // RUN SETUP
   task automatic begin_run(input longint limit);
     watchdog_cycles = limit;
@@ -162,7 +164,7 @@
     wait_marker(h, 2000);
     idle_pipes();
 
-    // four completions in one cycle, IPv6
+    // four completions at once, IPv6
     // The first template makes the UDP checksum compute to zero, so it is sent as FFFF.
     for (int k = 0; k < 4; k++) begin
       group[k] = new_handover(far, 8'd20, 8'd21, 1'b1, "four in one cycle");
@@ -197,7 +199,7 @@
     end
     idle_pipes();
 
-    // four markers read while another context's marker is built
+    // marker reads beside a build
     for (int lead = 16; lead <= 34; lead++) begin
       markers_beside_build(far, lead);
       far += 5;
@@ -224,7 +226,7 @@
     end
     idle_pipes();
 
-    // whole 24-beat packet on the egress
+    // whole packet on the egress
     start_handover(far, 8'd32, 8'd33, 1'b1, "packet on egress, whole", h);
     far++;
     ho_measure[h] = 1'b1;
@@ -246,7 +248,7 @@
     end
     idle_pipes();
 
-    // marker due at a packet boundary with a long complete packet waiting
+    // marker due at a boundary
     for (int offset = -8; offset <= 4; offset++) begin
       marker_at_boundary(far, offset);
       far++;
@@ -297,7 +299,7 @@
     wait_marker(h, 2000);
     idle_pipes();
 
-    // last barrier one tick before the timeout
+    // last barrier just before timeout
     set_timing(15, 8, 2);
     start_handover(far, 8'd50, 8'd51, 1'b1, "one tick before the timeout", h);
     far++;
@@ -314,7 +316,7 @@
     expect_status(ho_index[h], STATE_GUARD, 0, -1, 0, "closed one tick before its timeout");
     idle_pipes();
 
-    // sixteen last barriers in a row
+    // sixteen completions in a row
     for (int k = 0; k < 16; k++) begin
       start_handover(far, 8'd60, 8'd61, k[0], "sixteen in a row", group[k]);
       far++;
@@ -487,16 +489,16 @@
     run_cycles(500);
     finish_run("timeout and guard");
 
-    // timeouts on one tick behind a stalled egress
+    // timeouts on one tick
     watchdog_cycles = cycle + 20000;
     timeouts_on_one_tick(10);
     finish_run("timeouts on one tick");
 
-    // markers completed in turn behind a stalled egress
+    // markers completed in turn
     markers_in_turn();
     finish_run("markers completed in turn");
 
-    // every context, by timeout and by barriers
+    // every context
     watchdog_cycles = cycle + 80000;
     sweep_contexts(0);
     sweep_contexts(1);
@@ -533,7 +535,7 @@
     wait_register(ADDRESS_HOLD_FREE, 32'h1FF, 16, 2000, "HOLD_FREE with ten packets parked");
     expect_status(ho_index[h], STATE_WAITING, 0, 'b1110, 10, "ten packets parked");
 
-    // drop of a packet that does not fit
+    // drop without room
     next_drop = DROP_MUST;
     id = send_handover_packet(2, h, 1500);
     next_drop = DROP_NEVER;
@@ -557,7 +559,7 @@
     void'(send_handover_packet(2, h, 100));
     void'(send_handover_packet(3, h, 64));
 
-    // second context on a full buffer
+    // second context, buffer full
     start_handover(16'h4602, 8'd3, 8'd4, 1'b1, "hold full, second context", other);
     for (int p = 1; p < PIPES; p++) begin
       void'(send_barrier(p, other));
@@ -692,7 +694,7 @@
     staged_version = 32'd0;
     set_timing(15, 2000, 2);
 
-    // strobes other than all four change nothing
+    // partial strobes change nothing
     strobes = {4'h0, 4'h1, 4'h2, 4'h4, 4'h8, 4'h3, 4'hC, 4'h7, 4'hE, 4'h5};
     for (int i = 0; i < strobes.size(); i++) begin
       expect_write_error(ADDRESS_TICK, random32(), strobes[i], "TICK");
@@ -980,7 +982,7 @@
     park_behind_stalled_release();
     finish_run("park behind a stalled release");
 
-    // park still waiting when the marker leaves, on every context
+    // park pending at every marker
     watchdog_cycles = cycle + 120000;
     for (int c = 0; c < num_contexts; c++) begin
       park_pending_at_marker(c, 0, 2, 3);
@@ -1024,7 +1026,7 @@
     wait_marker(first, 2000);
     wait_state(ho_index[first], STATE_GUARD, 2000, "timed out");
 
-    // late barrier after a new create
+    // late barrier after a create
     write_register(ADDRESS_TIMEOUT, 400);
     setting_timeout = 400;
     start_handover(16'h4901, 8'd2, 8'd3, 1'b1, "after a timed-out one", second);
@@ -1067,7 +1069,7 @@
     expect_status(ho_index[second], STATE_GUARD, 0, -1, 0, "completed after late barriers");
     finish_run("late barrier");
 
-    // stray barriers on every pipe at full rate
+    // stray barriers at full rate
     // The count passes 65,536, so the settling check reads STRAY_BARRIERS across the carry into its upper half.
     watchdog_cycles = cycle + 120000;
     set_gaps(0);
@@ -1132,20 +1134,20 @@
     set_ready_mode(1, 90);
     finish_run("backpressure");
 
-    // descriptor queues filled to their depth
+    // descriptor queues filled
     watchdog_cycles = cycle + 40000;
     fill_descriptor_queues(6);
     finish_run("descriptor queues");
 
-    // pipe filled behind a packet held on the egress
+    // pipe full behind held packet
     watchdog_cycles = cycle + 20000;
     fill_behind_held_packet();
     finish_run("pipe filled behind a held packet");
   endtask
 
   // CORE RESET
-  // Rules for a write caught by a core reset: served normally when accepted after the ports open, otherwise
-  // answered OKAY before the port closed or SLVERR.
+  // A write caught by a core reset is served as usual when taken after the ports open. Otherwise it is
+  // answered OKAY if it was answered before the port closed, or SLVERR.
   task automatic judge_write_over_reset(input bit [1:0] response, input bit [31:0] value, input string reason);
     longint accepted;
     longint expected;
@@ -1292,7 +1294,7 @@
       after_core_reset("create over a core reset");
     end
 
-    // a short pulse still resets the core once the ports have closed
+    // short pulses
     // Even a pulse over a single clk edge closes the ports, so every length from one cycle up must reset the core.
     for (int length = 1; length <= 5; length++) begin
       traffic_with_handover("before a short core reset", 150);
@@ -1301,8 +1303,9 @@
       after_core_reset($sformatf("pulse of %0d cycles", length));
     end
 
-    // access in the first cycle after, from both axil_clk phases, after a full and a short pulse
-    // After the short pulse the write waits at the closed port and is taken in the first cycle it opens.
+    // first-cycle access
+    // The access comes in both axil_clk phases after a full and a short pulse. After the short pulse the
+    // write waits at the closed port and is taken in the first cycle it opens.
     for (int n = 0; n < 4; n++) begin
       traffic_with_handover("before the last core resets", 200);
       @(posedge axil_clk);
@@ -1356,7 +1359,7 @@
     background_enable = 4'hF;
     traffic_with_handover("before the AXI4-Lite resets", 300);
 
-    // write and read caught in each cycle
+    // write and read caught
     for (int offset = 0; offset < 12; offset++) begin
       phase = offset[0] ? 0.7 : 0.3;
       old_tick = setting_tick;
