@@ -1,6 +1,6 @@
 read_db $::env(IMAGE_DB)
 
-# Macros and the nets of the clock buffers, drawn from each driver to its loads, over the floorplan.
+# Clock buffer nets over the floorplan
 # The nets below the clock gates are left out, since each reaches only its own register group.
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false

@@ -21,7 +21,7 @@ proc read_lines {path} {
 }
 
 # LIBRARIES
-# Liberty at the slow corner, where repair and the stage reports work
+# Slow-corner Liberty
 proc read_libraries {with_lef} {
   global platform_dir flow_vt sram_masters
   set vt_tags [dict create RVT R LVT L SLVT SL]
@@ -44,8 +44,7 @@ proc read_libraries {with_lef} {
   }
 }
 
-# Liberty of several process corners, each in an STA corner of its own: corners is a list of
-# corner name and process (SS, TT or FF) pairs
+# Liberty of several corners
 proc read_corner_libraries {corners} {
   global platform_dir flow_vt sram_masters
   define_corners {*}[dict keys $corners]
@@ -61,8 +60,9 @@ proc read_corner_libraries {corners} {
   }
 }
 
-# Repair, hold and clock buffers stay on the approved list
-# SLVT cells serve only where slvt_cells lists them, since their share is capped
+# REPAIR
+# Every repair stays on the approved list, and SLVT cells serve only where slvt_cells lists them
+# because their share is capped.
 proc apply_dont_use {} {
   global cell_dir slvt_cells
   set loaded {}
@@ -94,9 +94,8 @@ proc repair_electrical {} {
   set_case_analysis 0 $scan_enable
 }
 
-# Hold repair runs with scan_en free too, so that the shift paths into the scan inputs are repaired
-# as well: with scan_en held low those paths are not timed in the flow, and sign-off's shift mode
-# found 32 scan inputs short of hold at the fast corner. parasitics is placement or global_routing.
+# Hold repair also runs with scan_en free. With scan_en held low the shift paths into the scan inputs
+# are not timed, and sign-off's shift mode found 32 scan inputs short of hold at the fast corner.
 proc repair_hold {margin parasitics} {
   global hold_rounds hold_setup_room hold_buffer
   set scan_enable [get_ports scan_en]
@@ -104,9 +103,8 @@ proc repair_hold {margin parasitics} {
   estimate_parasitics -$parasitics
   repair_timing -hold -hold_margin $margin
 
-  # repair_timing buffers a driver for all its loads, and gives up where another load of that driver
-  # has no setup slack to spare (RSZ-0064). A buffer in front of the failing pin alone mends those,
-  # where the pin itself has setup slack to spare. insert_buffer crashes unless the buffer is named.
+  # repair_timing gives up where another load of the driver has no setup slack to spare (RSZ-0064), so
+  # a buffer is put in front of the failing pin alone. insert_buffer crashes unless the buffer is named.
   for {set round 0} {$round < $hold_rounds} {incr round} {
     # Slack queries start a new search, which frees the paths, so the endpoints are taken first
     set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $margin] {
@@ -130,6 +128,7 @@ proc repair_hold {margin parasitics} {
   set_case_analysis 0 $scan_enable
 }
 
+# CONSTRAINTS AND TIMING REPORTS
 # A constraint that matches nothing only warns in OpenSTA, so every warning stops the stage
 proc read_constraints {} {
   global sdc_file
@@ -145,7 +144,7 @@ proc read_constraints {} {
   }
 }
 
-# Worst setup and hold slack and setup TNS of each corner, in ps
+# Worst slacks per corner (ps)
 proc report_corner_timing {} {
   foreach corner [sta::scenes] {
     set scene [sta::find_scene $corner]
@@ -156,8 +155,7 @@ proc report_corner_timing {} {
   }
 }
 
-# Latency (ps) of the rising clock edge at each register and SRAM clock pin, midway between its
-# early and late arrival: a dict of odb instance, clock and corner
+# Mean clock latency per register
 proc register_latencies {} {
   # Paths at a pin are read only after a search has run
   sta::worst_slack_cmd max
@@ -274,8 +272,7 @@ proc check_macros {} {
   }
 }
 
-# grid: none before the grid exists, fixed while the standard cells are not yet legal (only
-# macros, taps and pins are judged), all once they are
+# Supplies by stage of the grid
 proc check_supplies {grid} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {

@@ -8,7 +8,7 @@ if {$mode ni {func shift}} {
 }
 
 # CLOCKS
-# Times in ps and loads in fF, the units of the kit's Liberty
+# Times in ps, loads in fF
 set clk_period 943
 set axil_period 1886
 if {$mode eq "shift"} {
@@ -81,7 +81,7 @@ set_output_delay {*}$axil_clock -min 0 $control_outputs
 
 # SCAN
 # Chains 0 to 14 shift on clk and chain 15 on axil_clk. The tester takes a fifth of the shift
-# cycle each way; in function the ports keep half a cycle, since the chains still reach them.
+# cycle each way, and in function the ports keep half a cycle because the chains still reach them.
 set scan_budget [expr {$mode eq "shift" ? 2000 : 470}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]

@@ -9,6 +9,7 @@ set_wire_parasitics
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# CLOCK NET QUERIES
 proc center {box} {
   global dbu
   return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
@@ -23,8 +24,7 @@ proc is_buffer {master} {
 }
 set buffer_masters [dict create]
 
-# Nets below net, through buffers only, that feed the clock pin of a flop, or with kind gate, of a
-# clock gate
+# Register leaves below a net
 proc register_leaves {net {kind flop}} {
   set leaves {}
   set pending [list $net]
@@ -54,7 +54,7 @@ proc register_leaves {net {kind flop}} {
   return $leaves
 }
 
-# The cell that drives net, or nothing for a net driven from a port
+# Driver of a leaf net
 proc leaf_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -69,9 +69,9 @@ proc driver_location {net} {
 }
 
 # SRAM CLOCK PINS
-# The tree builder gives macros a tree of their own, which reaches the SRAMs well before the
-# registers and costs hold buffers on every SRAM input. Their clock pins come off before the
-# tree is built and join the register tree afterwards.
+# The SRAM clock pins come off before the tree is built and join the register tree afterwards. The
+# tree builder gives macros a tree of their own, which reaches them well before the registers and
+# costs hold buffers on every SRAM input.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -82,12 +82,9 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK GATES AT THEIR REGISTERS
-# A gate's registers spread over up to 180 um, and the tree builder put each gate on a tree of its
-# own with two to four buffers below it, so the gates were clocked about 250 ps before their
-# registers and every enable lost that much. Each gate's registers are split by location into groups
-# of at most gate_group_size within gate_group_span um, every group gets a copy of the gate at its
-# centre, and the gate drives its group with no buffer below it. The tree then reaches the gates and
-# the ungated registers only.
+# Each gate's registers are split by location into groups of at most gate_group_size within
+# gate_group_span um, and each group gets its own copy of the gate at its centre with no buffer below
+# it. On a tree of its own each gate was clocked about 250 ps before its registers.
 proc register_groups {sinks} {
   global gate_group_size gate_group_span dbu
   set xs [lmap sink $sinks {lindex $sink 1}]
@@ -166,9 +163,8 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
   -sink_clustering_enable {*}$clock_tree_options
 
 # CLOCK ROOTS
-# The tree builder puts its root buffer at the centre of the sinks, 150 to 200 um from the clock pin,
-# and left that wire to the port and to two repair buffers (131 ps from the pin to the root's output
-# at the slow corner). A root buffer at each pin drives that trunk instead.
+# A root buffer at each clock pin drives the trunk, because the tree builder puts its root at the
+# centre of the sinks, 150 to 200 um away, which left 131 ps from the pin to the root's output at SS.
 foreach clock [all_clocks] {
   set port [get_name [lindex [get_property $clock sources] 0]]
   set port_term [$block findBTerm $port]
@@ -181,10 +177,9 @@ foreach clock [all_clocks] {
 repair_clock_nets
 
 # LONG LEAVES
-# The pipe input registers stand in a line along the west edge, and some leaf clusters there span
-# 55 to 69 um, where the wire alone took the clock slew to 80 ps at TT. Each leaf that spans more
-# than leaf_span um gets a copy of its buffer, fed from the same net, for the half of its registers
-# farther from it, so that both halves keep the same number of stages.
+# Each leaf wider than leaf_span um gets a copy of its buffer, fed from the same net, for the half of
+# its registers farther from it. Leaf clusters along the west edge spanned up to 69 um, where the wire
+# alone took the clock slew to 80 ps at TT.
 set leaf_span 45.0
 set split_count 0
 foreach inst [$block getInsts] {
@@ -249,11 +244,10 @@ foreach inst [$block getInsts] {
 puts "long leaves: $split_count split"
 detailed_placement
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the leaf of the clock gates' tree
-# nearest to it. The gated registers that write the SRAMs are clocked about one buffer after those
-# leaves, and the SRAM pins need 50 ps of hold, so the SRAM should be no later than they are. Fed
-# from the ungated registers' tree, an SRAM was clocked 65 ps after the gated registers at the fast
-# corner, and 1,400 of its inputs missed hold where the paths also carry long setup paths.
+# SRAM CLOCK BUFFERS
+# Each SRAM gets its own buffer beside its clock pin, fed from the nearest leaf of the clock gates'
+# tree, because its pins need 50 ps of hold against gated registers clocked one buffer after those
+# leaves. Fed from the ungated tree, an SRAM was clocked 65 ps late and 1,400 inputs missed hold at FF.
 set sram_index 0
 foreach {pin net_name} $sram_clocks {
   lassign [center [$pin getBBox]] pin_x pin_y
@@ -295,10 +289,9 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
 # UNGATED REGISTERS
-# The tree builder puts the clock gates on a tree of their own and delays the tree of the ungated
-# registers to meet the gated ones, from an estimate that left the ungated registers 35 to 60 ps late
-# at the slow corner. Buffers come off the single-load chain at the top of the ungated tree while
-# that brings the two means closer at the worse corner.
+# Buffers come off the single-load chain at the top of the ungated tree while that brings the two
+# mean latencies closer at the worse corner. The tree builder's estimate left the ungated registers
+# 35 to 60 ps late at the slow corner.
 proc ungated_gap {clock ungated} {
   global repair_corners
   set sums [dict create]
@@ -343,7 +336,7 @@ foreach clock [all_clocks] {
     continue
   }
 
-  # The chain runs from the first split below the port toward the ungated registers
+  # Single-load chain at the top
   set upward {}
   set net [lindex $leaves 0]
   while {[set driver [leaf_driver $net]] ne ""} {
@@ -374,7 +367,7 @@ foreach clock [all_clocks] {
   }
   puts "ungated $name: mean minus the gated registers' by corner $gaps ps, chain of [expr {[llength $chain] - 1}]"
 
-  # The last name is the buffer below the chain, which stays; one that overshoots goes back in
+  # The last name is the buffer below the chain, which stays, and a removal that overshoots is undone
   foreach buffer [lrange $chain 0 end-1] next [lrange $chain 1 end] {
     set worst [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
     if {[tcl::mathfunc::min {*}$gaps] <= 0} {
@@ -429,7 +422,7 @@ proc delay_root {location} {
     -buffer_name axil_clk_delay -net_name axil_clk_delayed
 }
 
-# Buffers to add that leave the smallest gap at the worse corner, at the given delay of each
+# Buffer count for the smallest gap
 proc best_count {gaps steps limit} {
   set best 0
   set best_worst [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
@@ -450,7 +443,7 @@ set location [list $port_x [expr {max($port_y, double([$core yMin]) / $dbu) + 2.
 set gaps [latency_gaps]
 puts "axil_clk root: clk mean latency minus axil_clk's, by corner: $gaps ps"
 
-# The first buffer is taken to close the gap; each later batch uses the delay measured on the last
+# One buffer is first taken to close the gap, and each later batch uses the delay measured on the last
 set chain 0
 set steps [lmap gap $gaps {expr {max($gap, 0)}}]
 while {[set count [best_count $gaps $steps [expr {$root_delay_limit - $chain}]]] > 0} {

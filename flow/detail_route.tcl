@@ -13,7 +13,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 set drc_report $build_dir/reports/5_5_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
 
-# The router's last report must be empty
+# Empty final DRC report
 set violations 0
 foreach line [read_lines $drc_report] {
   if {[string match "violation type:*" [string trim $line]]} {

@@ -13,9 +13,8 @@ check_placement -verbose
 global_connect
 
 # NAMES
-# insert_buffer gives a new buffer and its net the same name, as the tree builder does its delay
-# buffers, and a netlist or SPEF with a net and a cell of one name cannot be read back (Yosys stops on
-# the netlist, and OpenSTA drops the net's parasitics). Such nets take a suffix.
+# A net that shares its name with a cell takes a suffix, because Yosys stops on such a netlist and
+# OpenSTA drops the net's parasitics. insert_buffer and the tree builder name a buffer and its net alike.
 set block [ord::get_db_block]
 set instance_names [dict create]
 foreach inst [$block getInsts] {
@@ -57,8 +56,8 @@ report_checks -path_delay min -fields {slew cap input_pins fanout}
 report_cell_usage
 
 # POWER GRID
-# The platform gives M8 and M9 no resistance, which stops the drop analysis; these are the
-# extraction rules' values
+# The platform gives M8 and M9 no resistance, which stops the drop analysis, so they take the
+# extraction rules' values.
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 foreach {net voltage} [list VDD $slow_supply VSS 0] {

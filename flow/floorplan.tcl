@@ -95,8 +95,7 @@ proc place_sram {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# West column, one band per pipe with pipe 0 at the north. The two FIFO macros of a pipe face
-# the channel between them, which holds its gearbox, descriptors and head word.
+# West column, FIFO pairs per pipe
 for {set pipe 0} {$pipe < 4} {incr pipe} {
   set pair [find_macros "g_ingress\\\[$pipe\\\].*"]
   if {[llength $pair] != 2} {
@@ -111,8 +110,7 @@ for {set pipe 0} {$pipe < 4} {incr pipe} {
 }
 set column_right [expr {$core_left + $west_gap + 2 * $fifo_width + $fifo_channel}]
 
-# East, the template macro in the north-east corner facing the centre, with the egress strip
-# along the east edge
+# East, the template macro
 set template [find_macros "u_marker.*"]
 if {[llength $template] != 1} {
   stage_error "expected one template macro, found [llength $template]"
@@ -122,8 +120,7 @@ set template_x [expr {$core_right - $east_strip - $template_width}]
 set template_y [expr {$core_top - $template_height}]
 place_sram $template $template_x $template_y R0
 
-# Centre, the hold buffer as two mirrored pairs facing their channels, the link RAM between
-# the pairs facing west into the space that joins both channels
+# Centre, hold buffer and links
 set banks [find_macros "u_hold.*" fakeram_256x128]
 set link [find_macros "u_hold.*" fakeram7_256x32]
 if {[llength $banks] != 4 || [llength $link] != 1} {

@@ -14,7 +14,7 @@ global_placement -density $place_density
 stitch_scan_chains $build_dir/scan_chains.txt
 
 # ELECTRICAL REPAIR
-# Every port that switches gets a buffer of its own at its pin
+# Buffer at every switching port
 buffer_ports
 estimate_parasitics -placement
 repair_electrical

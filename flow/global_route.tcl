@@ -10,15 +10,15 @@ set_wire_rc -clock -layer $clock_wire_layer
 file mkdir $build_dir/reports
 
 # LAYERS
-# M8 and M9 carry only the supply
+# M8 and M9 supply only
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # CLOCK ROOT RULES
-# The tree builder gives its root nets double spacing. Under overflow the global router takes that rule
-# off one net at a time, with a round of iterations for each, which takes hours here, so it goes first.
+# The double spacing rule of the tree's root nets is removed first, because under overflow the global
+# router takes it off one net at a time with a round of iterations each, which takes hours here.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
@@ -26,9 +26,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # GLOBAL ROUTE
-# The router only warns about the overflow that its iterations leave (GRT-0115). Its congestion report
-# lists every cell with overflow, and any stops the stage, since detailed routing is judged only on
-# a global route without overflow.
+# The router only warns about the overflow its iterations leave (GRT-0115), so any cell with overflow
+# in its congestion report stops the stage.
 proc check_overflow {report} {
   if {![file exists $report]} {
     return
@@ -39,7 +38,7 @@ proc check_overflow {report} {
   }
 }
 
-# Legalizes the cells that a repair moved or added and routes their nets again
+# Legalize and reroute repairs
 proc legalize_and_reroute {name} {
   global build_dir
   global_route -start_incremental
@@ -55,14 +54,11 @@ global_route -congestion_report_file $build_dir/reports/5_4_congestion.rpt -verb
 check_overflow $build_dir/reports/5_4_congestion.rpt
 
 # HOLD ON ROUTED WIRES
-# With the global route as the parasitics source, every buffer the resizer inserts starts an incremental
-# route of the whole design (seen in a stack sample of insert_buffer), so repair_timing -hold had not ended
-# its first iteration after 64 minutes (route-release). Each pin still short of the margin gets a buffer of
-# its own, where it keeps setup room, as in the rounds that follow repair_timing at the tree. The buffers go
-# in under placement estimates, and each round's new nets are routed in one batch before the next round's
-# timing. They are legalized with the rest after the last round.
-# The rounds are the same as repair_hold's in flow/common.tcl; they stay here until that file changes,
-# since any change to it rebuilds every stage from the floorplan.
+# Each pin still short of the margin gets a buffer of its own under placement estimates, and each
+# round's new nets are routed in one batch. On the global route, repair_timing -hold rerouted the whole
+# design for every buffer and had not ended its first iteration after 64 minutes (route-release).
+# These rounds copy repair_hold's in flow/common.tcl and stay here until that file changes, because
+# any change to it rebuilds every stage from the floorplan.
 proc hold_buffer_rounds {margin} {
   global hold_rounds hold_setup_room hold_buffer build_dir
   set scan_enable [get_ports scan_en]
@@ -98,11 +94,9 @@ proc hold_buffer_rounds {margin} {
 }
 
 # REPAIR WITH ROUTED WIRES
-# repair_design counts a net by the timer's slew but buffers it on its own Steiner estimate. With the
-# platform's layer values it left 161 pins over on the wires it had judged, and the extraction read
-# those nets 30% heavier still (electrical-release). It works on the extracted capacitance per layer
-# with a margin; timing repair and the hold rounds keep the platform's values, against which their
-# margins were set.
+# repair_design judges a net by the timer's slew but buffers it on its own Steiner estimate, which left
+# 161 pins over and read 30% light against extraction (electrical-release). It therefore works on the
+# extracted capacitance per layer with a margin, while timing and hold repair keep the platform's values.
 proc repair_routed_electrical {} {
   global route_layer_rc route_signal_rc route_slew_margin route_cap_margin clock_wire_layer
   foreach {layer resistance capacitance} $route_layer_rc {
@@ -123,12 +117,10 @@ repair_routed_electrical
 legalize_and_reroute repair_design
 
 # SETUP ON ROUTED WIRES
-# With the global route as the parasitics source, each move of the resizer reroutes the whole design, and
-# a repair took 75 minutes for 43 ps (route-release). The global route's parasitics are written once and
-# read back for every corner instead, so that the repair sizes cells against them, and the incremental
-# route then brings the changed cells' wires up to date. On the tree stage's estimate the worst paths
-# had 130 to 160 ps more slack than on the global route's (clock-structure).
-# With several corners the estimate writes one file a corner, named after it
+# The global route's parasitics are written once and read back for every corner, so that the repair
+# sizes cells against them without rerouting. With the live global route each resizer move rerouted
+# the whole design, and a repair took 75 minutes for 43 ps (route-release).
+# The estimate writes one file per corner, named after it
 set route_spef $build_dir/reports/5_4_global_route.spef
 set spef_pattern [file rootname $route_spef]*.spef
 file delete {*}[glob -nocomplain $spef_pattern]
@@ -149,7 +141,7 @@ hold_buffer_rounds $route_hold_margin
 legalize_and_reroute hold
 
 # The hold buffers and the reroutes around them leave new slew misses, and their repair costs some
-# hold again, so both run once more (electrical-release)
+# hold again, so both run once more (electrical-release).
 repair_routed_electrical
 legalize_and_reroute repair_again
 hold_buffer_rounds $route_hold_margin

@@ -1,6 +1,6 @@
 read_db $::env(IMAGE_DB)
 
-# Cells, macros and signal wires without the supply mesh, which would cover them
+# Supply mesh hidden
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false

@@ -1,4 +1,4 @@
-# Ports in the order of their side's patterns; each port joins the first pattern that matches it
+# Ports by side
 proc port_sides {} {
   global pin_sides
   set names [lmap port [get_ports *] {get_full_name $port}]
@@ -17,8 +17,7 @@ proc port_sides {} {
   return $sides
 }
 
-# Spread ports evenly from first to last (um) along an edge, alternating between two layers
-# and snapping each pin to a track of its layer
+# Even spread along an edge
 proc spread_ports {names edge first last layers} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -50,7 +49,7 @@ proc spread_ports {names edge first last layers} {
   }
 }
 
-# Pipe p takes quarter p of the west edge from the north; the other sides take the core's span
+# Pin placement by side
 proc place_ports {} {
   global horizontal_pin_layers vertical_pin_layers
   set block [ord::get_db_block]

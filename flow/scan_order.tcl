@@ -1,7 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] scan_stitch.tcl]
 
-# The clock leaf of a flop, the net on its clock pin. Behind a clock gate the flop is keyed by the
-# leaf that feeds the gate, the gate and its own leaf, and otherwise by its leaf alone.
+# CLOCK LEAF ORDER
+# Clock leaf key of a flop
 proc clock_leaf_key {flop} {
   set leaf [[$flop findITerm CLK] getNet]
   set net $leaf
@@ -19,9 +19,7 @@ proc clock_leaf_key {flop} {
   stage_error "clock of flop [$flop getName] is more than 32 cells deep"
 }
 
-# Flops grouped by each part of their key in turn, the groups of each level in snake order of their
-# centres over columns of band_width um, and the flops of one leaf in snake order of their own. Each
-# group runs in the direction that starts nearer the flop before it.
+# Snake order by key level
 proc leaf_order {keyed level band_width} {
   if {$level == 3} {
     return [snake_order [lmap item $keyed {lindex $item 1}] 5.4]
@@ -58,8 +56,8 @@ proc flop_distance {from to} {
   return [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
 }
 
-# The net that feeds the first scan input of a chain, at the end of the buffers that the scan_in
-# port drives alone, and those buffers from the port on
+# CHAIN ENDS
+# Head of a chain
 proc chain_head {index} {
   set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
   set buffers {}
@@ -116,8 +114,7 @@ proc orient_chain {flops index} {
   return [concat $body [lrange $flops end end]]
 }
 
-# The input pin that the last flop of a chain drives, at the start of the buffers that drive the
-# scan_out port and nothing else
+# Tail of a chain
 proc chain_tail {index} {
   set net [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getNet]
   set pin ""
@@ -164,7 +161,7 @@ proc buffer_long_hops {chains tails master limit} {
   return $count
 }
 
-# Buffers that fed only a scan input which has moved, such as repair's on the old order
+# Buffers left without a load
 proc remove_unloaded_buffers {net_names} {
   set block [ord::get_db_block]
   set removed 0
@@ -187,10 +184,9 @@ proc remove_unloaded_buffers {net_names} {
 }
 
 # SCAN ORDER AFTER THE CLOCK TREE
-# Chains stitched by location before the tree join flops on different clock leaves, and each such
-# shift path sees the skew between the leaves with almost no delay of its own, so it needs hold
-# buffers. Each domain is ordered again by clock leaf, gate and location and cut into the same
-# balanced chains, with the same chain-end rules, between the same ports.
+# Each domain is ordered again by clock leaf, gate and location, and cut into the same balanced chains
+# between the same ports. A hop between clock leaves sees their skew with almost no delay of its own,
+# so the chains stitched by location before the tree needed hold buffers.
 proc order_scan_chains {chain_file} {
   set domains [scan_flops_by_clock]
   set orders {}
@@ -222,7 +218,7 @@ proc order_scan_chains {chain_file} {
   }
   puts "scan order: [remove_unloaded_buffers $moved] buffers without a load removed"
 
-  # Hops between groups and to the scan_out path can be long
+  # Long hops
   set hop_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   puts "scan order: [buffer_long_hops $chains $tails $hop_master 20.0] hops over 20 um buffered"
   write_chain_list $chain_file $chains

@@ -8,9 +8,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # SCAN REPLACEMENT
-# SDFH has QN only, like DFFHQN, and the same polarity (QN is the inverse of the selected
-# input), so D, CLK and QN move across unchanged. SE goes to scan_en. SI takes the flop's own
-# QN until the chains are stitched after global placement.
+# SDFH has QN only and the same polarity as DFFHQN, so D, CLK and QN move across unchanged. SI takes
+# the flop's own QN until the chains are stitched after global placement.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set replaced 0
 foreach inst [$block getInsts] {
@@ -47,11 +46,9 @@ foreach inst [$block getInsts] {
 puts "scan: $replaced flops replaced"
 
 # SCAN ENABLE TREE
-# scan_en reaches every flop and clock gate. Left as one net of 32,000 pins it stalls the
-# resizer and the timing-driven placer, which rebuild its Steiner tree after each flop they
-# touch, and the resizer leaves it alone because case analysis holds it constant. It gets a
-# tree of buffers with at most scan_enable_fanout loads a net, grouped in name order, so that
-# each register bank shares a buffer that the placer can put beside it.
+# scan_en gets a tree of buffers with at most scan_enable_fanout loads a net, grouped in name order so
+# that each register bank shares a buffer placed beside it. As one net of 32,000 pins it stalled the
+# resizer and the timing-driven placer, which rebuild its Steiner tree after each flop they touch.
 set tree_master [$db findMaster $scan_enable_buffer]
 set tree_fanout $scan_enable_fanout
 set loads {}

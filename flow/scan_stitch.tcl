@@ -1,4 +1,4 @@
-# The clock port that reaches a flop, through clock gates and buffers
+# Clock port of a flop
 proc clock_root {net} {
   global clock_roots
   set start [$net getName]
@@ -33,8 +33,7 @@ proc clock_root {net} {
   stage_error "clock of net $start is more than 32 cells deep"
 }
 
-# Items in snake order over columns of band_width um, west to east, up the first column and down
-# the next. Each item is a location in DBU followed by what is returned.
+# Snake sort by location
 proc snake_sort {items band_width} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set keyed {}
@@ -55,8 +54,8 @@ proc snake_order {flops band_width} {
   return [snake_sort [lmap flop $flops {list {*}[$flop getLocation] $flop}] $band_width]
 }
 
-# A chain ends on its flop nearest the south edge, which keeps the functional-mode path from that flop
-# to its scan_out port short, and never on a synchronizer's first stage: that flop moves to the end
+# A chain ends on its flop nearest the south edge that is not a synchronizer's first stage, to keep
+# the functional path from that flop to its scan_out port short.
 proc fix_chain_end {chain} {
   global synchronizer_first_stage
   set index -1
@@ -83,8 +82,7 @@ proc output_net {flop} {
   return [[$flop findITerm QN] getNet]
 }
 
-# Each flop's scan input takes the output net of the flop before it, the first flop's takes previous,
-# and the last flop's output net is returned
+# Scan input connections
 proc connect_scan_inputs {previous chain} {
   foreach flop $chain {
     set scan_input [$flop findITerm SI]
@@ -120,7 +118,7 @@ proc stitch_chain {index chain} {
   $buffer_input connect $previous
 }
 
-# Scan flops by the clock port that reaches them: a dict of clk and axil_clk
+# Scan flops by clock
 proc scan_flops_by_clock {} {
   global clock_roots
   set clock_roots [dict create]
@@ -177,7 +175,7 @@ proc stitch_scan_chains {chain_file} {
   }
   write_chain_list $chain_file $chains
 
-  # Tie cells left without a load go, with their nets
+  # Remove unloaded tie cells
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
       continue

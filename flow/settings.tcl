@@ -18,7 +18,7 @@ set east_strip 25.056
 set narrow_gap 15.0
 
 # PINS
-# Pipe p takes quarter p of the west edge, pipe 0 at the north
+# Pipe quarters from the north
 set pin_sides {
   west {s_axis0_* s_axis1_* s_axis2_* s_axis3_*}
   east {m_axis_*}
@@ -28,7 +28,7 @@ set horizontal_pin_layers {M4 M6}
 set vertical_pin_layers {M5 M7}
 
 # THRESHOLD VOLTAGE
-# SLVT cells that the flow may use; every other SLVT cell is kept out
+# Allowed SLVT cells
 set slvt_cells {BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
 
 # PLACEMENT
@@ -38,31 +38,31 @@ set setup_margin 0
 set repair_tns_percent 10
 
 # CLOCK TREE
-# Repair and the stage reports see the slow and the fast corner at once
+# Corners for repair and reports
 set repair_corners {slow SS fast FF}
 set clock_wire_layer M5
-# The clock cells are SLVT, the fastest flavour, to keep the tree's insertion delay short
+# SLVT clock cells keep the insertion delay short
 set clock_buffer BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-# Clock gates drive their registers directly, in groups of this many within this span (um)
+# Clock gate groups, size and span (um)
 set gate_master ICGx4_ASAP7_75t_SL
 set gate_group_size 24
 set gate_group_span 30.0
 set clock_tree_options {}
-# An early ungated tree gets at most this many clock buffers at its top
+# Buffers above an early tree
 set ungated_delay_limit 4
 set sram_clock_pin clk
-# Each SRAM's own clock buffer stands this far (um) outside its clock pin
+# SRAM clock buffer offset (um)
 set sram_buffer_offset 3.0
-# The axil_clk root is delayed by a chain of these, at most root_delay_limit long
+# axil_clk root delay chain
 set root_delay_buffer BUFx2_ASAP7_75t_R
 set root_delay_limit 40
-# The clock report fails where a net feeds more register clock pins than this
+# Clock report leaf fanout limit
 set clock_leaf_fanout 64
 set hold_margin 10
 # On routed wires fast-corner hold came out 11 ps worse than the global route's estimate
 set route_hold_margin 20
-# Pins still short of hold get buffers of their own, where they keep this much setup slack (ps)
+# Hold buffer rounds
 set hold_buffer BUFx2_ASAP7_75t_R
 set hold_setup_room 60
 set hold_rounds 4
@@ -73,9 +73,8 @@ set supply_only_layers {M8 M9}
 set min_signal_layer M2
 set min_clock_layer M4
 # Share of each layer's tracks that global routing holds back. M2 and M3 keep room for pin access.
-# Over the SRAMs, whose obstructions reach M4, M6 is the only horizontal layer, and the congestion
-# map put all the overflow left at 0.25 and at 0.1 on M4 and M6 beside the hold buffer SRAMs, so
-# M6 keeps every track.
+# M6 keeps every track, because it is the only horizontal layer over the SRAMs and the overflow left
+# at 0.25 and at 0.1 sat on M4 and M6 beside the hold buffer SRAMs.
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0 M7 0.1}
 set route_iterations 64
 # With M6 free the overflow cleared in 14 rounds
@@ -100,7 +99,7 @@ set route_cap_margin 15
 # Decap cells carry M1 shapes that the routed M1 wires do not keep clear of, so only fillers go in.
 # The filler placer keeps each threshold voltage's implant whole, so every flavour the flow uses needs its own.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-# Drop analysis in the final report: the extraction rules' M8 and M9, the slow corner's supply
+# Drop analysis values
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set slow_supply 0.63

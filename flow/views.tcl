@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# VIEW_CORNER (SS, TT or FF) asks for the Liberty and SPEF of that corner, VIEW_MODE (func or shift)
-# for the constraints of that mode, and neither for the abstract and the netlist
+# VIEW SELECTION
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
 set views_dir $build_dir/views
@@ -47,7 +46,7 @@ if {$mode ne ""} {
   exit
 }
 
-# One corner a session: with several loaded, the fast view gets the slow clock-to-output
+# One corner a session, because with several loaded the fast view gets the slow clock-to-output
 if {$corner ni {SS TT FF}} {
   stage_error "views: VIEW_CORNER must be SS, TT or FF, not $corner"
 }
