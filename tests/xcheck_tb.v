@@ -1,4 +1,4 @@
-// Four-state reset run: no control output is unknown once a reset sequence has ended.
+// Four-state reset run in which no control output may be unknown after a reset sequence.
 `timescale 1ps / 1ps
 
 module xcheck_tb;
@@ -8,8 +8,8 @@ module xcheck_tb;
   localparam AXIL_HALF_PS = 943;
   localparam CORE_RESET_CYCLES = 16;  // rst_n minimum, in clk cycles
   localparam AXIL_RESET_CYCLES = 8;   // axil_rst_n minimum, in axil_clk cycles
-  localparam SETTLE_CYCLES = 8;       // clk cycles from reset release to both ports open
-  localparam WATCH_CYCLES = 32;       // clk cycles checked after each sequence
+  localparam SETTLE_CYCLES = 8;       // cycles until both ports open
+  localparam WATCH_CYCLES = 32;       // cycles checked per sequence
 
   reg clk;
   reg axil_clk;
@@ -35,7 +35,7 @@ module xcheck_tb;
   integer checks;
 
   // DESIGN
-  // Every input other than the clocks and resets is held idle: valids low, data zero, scan_en low
+  // Inputs other than the clocks and resets are held idle.
   contrail_pss dut (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -93,8 +93,8 @@ module xcheck_tb;
   );
 
   // CLOCKS
-  // clk at 943 ps and axil_clk at twice the period, with rising edges at the same time step. The
-  // clk period does not halve in whole picoseconds, so its high phase is 1 ps shorter.
+  // The high phase of clk is 1 ps shorter than its low phase, because 943 ps does not halve in whole
+  // picoseconds. axil_clk runs at twice the period with its rising edges in the same time step.
   initial begin
     clk = 1'b0;
     #(CLK_LOW_PS);
@@ -118,7 +118,7 @@ module xcheck_tb;
   end
 
   // CHECKS
-  // Only the first unknown of each output in a sequence is reported
+  // First unknown per output and sequence
   reg [15:0] reported;
 
   task check_bit;
@@ -157,7 +157,7 @@ module xcheck_tb;
     end
   endtask
 
-  // From the end of the reset sequence, every clk cycle for WATCH_CYCLES cycles
+  // Watch after a sequence
   task watch;
     input [8*48-1:0] sequence_name;
     integer cycle;
@@ -188,7 +188,7 @@ module xcheck_tb;
     end
   endtask
 
-  // With the core reset too, both are held for the longer minimum, which is the same time
+  // With the core reset too, both are held for the longer minimum, which is the same time.
   task axil_reset;
     input with_core;
     begin
@@ -212,7 +212,7 @@ module xcheck_tb;
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
 
-    // The run means nothing unless the registers start unknown
+    // The run means nothing unless the registers start unknown.
     #1;
     if (^{s_axis_tready, m_axis_tvalid, m_axis_tlast, s_axil_awready, s_axil_wready, s_axil_bvalid,
           s_axil_arready, s_axil_rvalid} !== 1'bx) begin

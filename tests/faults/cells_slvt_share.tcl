@@ -1,7 +1,8 @@
-# Every third logic cell swapped to its SLVT twin, a third of the instances against a limit of a quarter
 read_db $::env(FAULT_DB)
 read_lef [lindex [glob $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_*.lef] 0]
 set block [ord::get_db_block]
+
+# Swap every third logic cell to its SLVT twin, a third of the instances against a limit of a quarter.
 set index 0
 set swapped 0
 foreach inst [$block getInsts] {

@@ -1,4 +1,3 @@
-# Chain 7 skips one flop: the scan input of its 101st flop moves to the output of its 99th
 read_db $::env(FAULT_DB)
 set block [ord::get_db_block]
 set channel [open $::env(FAULT_CHAINS) r]
@@ -9,6 +8,8 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
+
+# Chain 7 skips one flop when the scan input of its 101st flop moves to the output of its 99th.
 set earlier [$block findInst [lindex $names 98]]
 set later [$block findInst [lindex $names 100]]
 set scan_input [$later findITerm SI]

@@ -1,5 +1,4 @@
-// End-marker builder against its mutant on the same requests and pops: every marker output equal
-// wherever the grant stage reads it.
+// Miter of the end-marker builder and its mutant on the same requests and pops.
 module live_miter (
   input wire clk
 );
@@ -77,8 +76,8 @@ module live_miter (
     .marker_pop       (pop)
   );
 
-  // The grant stage reads marker_valid only with the marker selected or queued, and the marker's data
-  // and bytes only through the select
+  // The outputs must agree wherever the grant stage reads them. It reads marker_valid only with the
+  // marker selected or queued, and the marker's data and bytes only through the select.
   assign valid_read = select_marker | queued;
 
   always @*

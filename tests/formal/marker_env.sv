@@ -49,7 +49,7 @@ module marker_env #(
   assign timed_out = timed_out_free;
 
   // RESET
-  // Held for the first cycle only, the state every proof starts from
+  // Reset holds for the first cycle only, which is the state every proof starts from.
   initial rst = 1'b1;
 
   always @(posedge clk)

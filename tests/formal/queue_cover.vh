@@ -1,4 +1,4 @@
-// Marker queue depth that the builder allows: two entries, and a push behind one
+// Cover of the marker queue depths that the builder allows.
 always @*
   if (!rst) begin
     two_queued: cover (filled[1]);

@@ -1,4 +1,4 @@
-// Marker queue invariant: a push never finds entry 1 full, and entries 2 and 3 never fill
+// Invariant of the marker queue under the builder's accept rule.
 always @*
   if (!rst) begin
     push_behind_one_at_most: assert (!(push && filled[1]));

@@ -1,4 +1,4 @@
-// Marker queue against its mutant in the same surroundings: queue state outputs equal after reset.
+// Miter of the marker queue and its mutant, whose queue state outputs must stay equal after reset.
 module queue_miter (
   input wire clk
 );
@@ -76,7 +76,7 @@ module queue_miter (
     .timeout_index     ()
   );
 
-  // The timeout pick reads no entry, so it is left out
+  // The timeout pick reads no entry, so it is left out.
   always @*
     if (!rst) begin
       same_queued: assert (queued == mutant_queued);

@@ -1,4 +1,4 @@
-// A claim that the cover disproves, so this proof must fail: entry 1 never fills
+// False claim that entry 1 never fills, which this proof must disprove.
 always @*
   if (!rst) begin
     second_empty: assert (!filled[1]);

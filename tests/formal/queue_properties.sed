@@ -1,3 +1,3 @@
-# The proof's properties go inside the marker queue, where they can name its entries
+# Insert the properties inside the marker queue, where they can name its entries.
 /^endmodule$/i\
 `include "queue_properties.vh"

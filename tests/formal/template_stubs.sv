@@ -1,4 +1,4 @@
-// Template port of the end-marker builder for the proofs, with free contents unless FIXED_TEMPLATE is defined.
+// Stand-ins behind the end-marker builder's template port for the proofs.
 module pss_marker_build #(
   parameter CONTEXT_BITS = 5
 ) (
@@ -22,6 +22,7 @@ module pss_marker_build #(
   assign build_context = {CONTEXT_BITS{1'b0}};
   assign row_data = 256'd0;
 
+  // Free row writes unless FIXED_TEMPLATE is defined
 `ifdef FIXED_TEMPLATE
   assign row_write = 1'b0;
   assign row_address = {(CONTEXT_BITS+1){1'b0}};
@@ -35,7 +36,7 @@ module pss_marker_build #(
 
 endmodule
 
-// In a miter each side has its own copy, so the fixed read data follow the last access instead of being free
+// Each side of a miter has its own copy, so the fixed read data follow the last access instead of being free.
 module pss_sram_64x256 (
   input  wire         clk,
   input  wire         enable,
