@@ -1,7 +1,7 @@
-# BUMP PLAN
-# Each rail's bumps lie on a 50 um grid from the die origin, VSS offset by half a pitch in both
-# directions. A bump lands on a 16 um pad, which joins every M9 strap of its rail that it covers
-# along the pad's whole height, so each covered strap gets a feed point every point_step um there.
+# BUMP GRID
+# Each rail's bumps lie on a 50 um grid from the die origin, with VSS offset by half a pitch in both
+# directions. A bump's 16 um pad joins every M9 strap of its rail that it covers, so each covered
+# strap gets a feed point every point_step um along the pad.
 set bump_pitch 50.0
 set pad_size 16.0
 set point_step 4.0

@@ -29,7 +29,7 @@ proc read_text {path} {
   return $text
 }
 
-# Cell name, its input pin count and whether it stores state
+# Cell names, inputs and state
 proc read_liberty {path} {
   set text [read_text $path]
   set starts [regexp -all -indices -inline {\n\s*cell\s*\(\s*"?[A-Za-z0-9_]+"?\s*\)} $text]
@@ -61,7 +61,7 @@ proc read_liberty {path} {
   return $cells
 }
 
-# Physical cells by their LEF class
+# Physical cells by LEF class
 proc read_lef {path} {
   set text [read_text $path]
   set cells {}
@@ -71,9 +71,8 @@ proc read_lef {path} {
   return $cells
 }
 
-# Series stack of a chain such as A2O1A1I, read left to right. Each term adds its inputs to the
-# network so far under AND (A) or OR (O). A series pair adds heights and a parallel pair takes the
-# larger, so AND adds in the pull-down and OR adds in the pull-up.
+# Series stack of a chain such as A2O1A1I, read left to right. AND adds heights in the pull-down and
+# OR in the pull-up, and a parallel pair takes the larger.
 proc chain_stack {chain} {
   set down 0
   set up 0
@@ -97,14 +96,10 @@ proc chain_stack {chain} {
   return [expr {max($down, $up)}]
 }
 
-# Classify one logic cell: returns {keep reason}
-#
-# AND-OR family (AOI, OAI, AO, OA): each name digit is one group, ANDed for AO/AOI and ORed for
-# OA/OAI, and the groups are combined by the other operator. A group of n inputs is a series stack
-# n high in one network, and k groups are a stack k high in the other, so the stack is the larger
-# of the largest digit and the digit count. AOI21 and AOI22 stay; AOI211, AOI31, AOI222 and every
-# name with a 3 or three digits go. Chains such as A2O1A1I and O2A1O1I are measured by chain_stack.
-# Every cell of the family must have as many inputs in Liberty as its digits add up to.
+# Keep or drop one logic cell, with the reason
+# In the AND-OR family each name digit is a group, so the stack is the larger of the largest digit and
+# the digit count. AOI21 and AOI22 stay, and AOI211, AOI31, AOI222 and any name with a 3 or three
+# digits go.
 proc classify {name inputs state} {
   if {![regexp {^([A-Z0-9]+)x([0-9]+(?:p[0-9]+)?|p[0-9]+)([A-Za-z]*)_ASAP7_75t_(R|L|SL)$} $name -> base drive suffix vt]} {
     return [list error "no drive strength in the name"]

@@ -28,7 +28,6 @@ proc read_lines {path} {
 }
 
 # INPUTS
-# The database, the folder that the cell-list script wrote, the platform and the flavours it installs
 foreach variable {CELLS_DB CELLS_LIST PLATFORM_DIR} {
   if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
     result inputs 0 "$variable is not set or names no file"
@@ -45,7 +44,6 @@ set slvt_limit_pct 25.0
 set sram_masters {fakeram7_64x256 fakeram_256x128 fakeram7_256x32}
 
 # APPROVED LIST
-# The installed cells of every flavour, less the cells that the cell-list script removes
 set vt_tags [dict create RVT R LVT L SLVT SL]
 set installed [dict create]
 foreach vt $::env(CELLS_VT) {
@@ -98,7 +96,7 @@ if {[dict size $counts] == 0} {
   finish
 }
 
-# Fill, tap and decap cells carry no logic; everything else in the rows is a logic cell
+# Logic and physical cells
 set logic 0
 set logic_slvt 0
 set physical 0

@@ -21,7 +21,6 @@ proc finish {} {
 }
 
 # INPUTS
-# The placed database, the database after scan replacement and before placement, and the flow settings
 foreach variable {CHECK_PLACED CHECK_START CHECK_SETTINGS} {
   if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
     result inputs 0 "$variable is not set or names no file"
@@ -95,7 +94,7 @@ proc physical_only {master} {
   return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}}]
 }
 
-# Settings on the ports that the design has
+# Settings on existing ports
 set wrong {}
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
@@ -304,8 +303,7 @@ proc clock_port {net} {
   return ""
 }
 
-# The scan inputs and scan outputs that a net reaches, through buffers and inverters that
-# repair may have added
+# Scan ports reached by a net, through repair buffers
 proc scan_loads {net} {
   set loads {}
   set ports {}

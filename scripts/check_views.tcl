@@ -27,7 +27,7 @@ proc need_file {path} {
   }
 }
 
-# Keys of the first dictionary that the second lacks
+# Keys missing from the second
 proc only_in {first second} {
   set keys {}
   foreach key [dict keys $first] {
@@ -38,7 +38,7 @@ proc only_in {first second} {
   return $keys
 }
 
-# The first few items, in parentheses, or nothing
+# A few examples in parentheses
 proc examples {items} {
   if {[llength $items] == 0} {
     return ""
@@ -52,7 +52,7 @@ proc examples {items} {
 
 # INPUTS
 # VIEWS_ROLE is abstract (the LEF against the GDS and the database), netlist or model (one corner's
-# port timing from the netlist with its SPEF, or from its Liberty, which is then compared)
+# port timing from the netlist with its SPEF, or from its Liberty).
 foreach variable {VIEWS_ROLE VIEWS_DIR VIEWS_DESIGN VIEWS_OUT} {
   if {![info exists ::env($variable)]} {
     result inputs 0 "$variable is not set"
@@ -71,8 +71,8 @@ set lef $views_dir/$design.lef
 set tolerance {input_setup 15 input_hold 15 output_setup 15 output_hold 30}
 
 # BOUNDARY
-# Both sides are timed alike: clocks and port delays of zero at the pins, the driver and load of the
-# port budgets, and no derate or uncertainty, which a Liberty view leaves to the top
+# Both sides are timed alike, with clocks and port delays of zero at the pins, the port budgets'
+# driver and load, and no derate or uncertainty, which a Liberty view leaves to the top.
 set port_driver BUFx2_ASAP7_75t_R
 set port_load 5
 set clock_periods {clk 943 axil_clk 1886}
@@ -118,7 +118,7 @@ proc read_physical {} {
   }
 }
 
-# Worst setup and hold slack of each port in ps: none where no path is timed, held where case
+# Worst setup and hold slack of each port (ps), none where no path is timed and held where case
 # analysis holds the port. The timer gives a port that reaches nothing a slack of zero.
 proc port_slacks {} {
   global held_ports clock_periods
@@ -180,8 +180,7 @@ if {$role eq "abstract"} {
       [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}]]
 
   # PINS AGAINST THE DATABASE
-  # Direction, use and the sorted layer and rectangle of every shape, by pin name, from the abstract's
-  # pins (getMPins, getGeometry) or the database's ports (getBPins, getBoxes)
+  # Pin table by name, from the abstract's pins or the database's ports
   proc pin_table {terms pins_of boxes_of} {
     set table [dict create]
     foreach term $terms {
@@ -255,7 +254,7 @@ if {$role eq "abstract"} {
   result gds_size [expr {$gds_box eq [list 0 0 $width $height]}] \
     "GDS extent [lmap value $gds_box {expr {double($value) / $units}}] um, LEF size [expr {double($width) / $units}] by [expr {double($height) / $units}] um"
 
-  # Every pin shape of the GDS is a LEF pin shape, and the other way round
+  # GDS and LEF pin shapes match
   set lef_shapes {}
   dict for {name pin} $lef_pins {
     lappend lef_shapes {*}[lindex $pin 2]
@@ -276,7 +275,7 @@ if {$role eq "abstract"} {
   result gds_pin_shapes [expr {[llength $lef_only] == 0 && [llength $gds_only] == 0 && [llength $gds_pins] > 0}] \
     "[llength $gds_pins] GDS pin shapes, [llength $lef_shapes] LEF pin shapes; [llength $lef_only] only in the LEF[examples $lef_only], [llength $gds_only] only in the GDS[examples $gds_only]"
 
-  # Every label lies on a shape of its own pin, and every pin has a label
+  # Labels on their own pins
   set misplaced {}
   set labelled [dict create]
   foreach label $gds_labels {
@@ -410,7 +409,7 @@ if {$master eq "NULL"} {
   finish
 }
 
-# The top instantiates the block with every pin on a port of the same name
+# Top wrapper with same-named ports
 set buses [dict create]
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} {

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 # INPUTS
-# CLOCK_DB is a database after the tree is built; CLOCK_SPEF, if set, its extracted parasitics
 if {![info exists ::env(CLOCK_DB)] || ![file exists $::env(CLOCK_DB)]} {
   stage_error "clock report: CLOCK_DB is not set or names no file"
 }
@@ -120,8 +119,7 @@ proc summary {values} {
 }
 
 # REPORT
-# Insertion delay and skew of the registers of each clock, the SRAMs against them, and the
-# mean of every clock against that of clk
+# The SRAMs are judged against the registers of their clock, and every clock's mean against clk's.
 set means [dict create]
 foreach clock [all_clocks] {
   set name [get_name $clock]

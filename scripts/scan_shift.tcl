@@ -17,7 +17,6 @@ proc write_text {path text} {
 }
 
 # INPUTS
-# The database, the chain list that the stitcher wrote beside it, the clock-gate model and the output folder
 foreach variable {SCAN_DB SCAN_CHAINS SCAN_GATE_MODEL} {
   if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
     fail "$variable is not set or names no file"

@@ -31,7 +31,7 @@ module scan_shift_tb;
   integer first_miss;
 
   // DESIGN
-  // Both clocks come from one source, so their rising edges are at the same time step
+  // Both clocks come from one source, so their rising edges are at the same time step.
   contrail_pss dut (
     .clk            (clk),
     .rst_n          (1'b1),
