@@ -11,7 +11,7 @@ FLOW_VT := RVT LVT SLVT
 OPENROAD := openroad -exit -no_init -no_splash
 SHELL := /bin/bash
 
-# Only placement runs on all THREADS; the other stages share the machine
+# Only placement runs on all THREADS, and the other stages share the machine
 LIGHT_THREADS := $(if $(filter 1,$(THREADS)),1,2)
 
 .DELETE_ON_ERROR:
@@ -112,8 +112,8 @@ $(OUT)/5_2_detail_place.odb: $(OUT)/detail_place.hash
 	$(call run_stage,flow/detail_place.tcl,5_2_detail_place,$(THREADS))
 
 # CLOCK TREE, ROUTING AND FINISH
-# $(call clock_report,DATABASE,SPEF,LOG): insertion delay and skew of each clock at each corner;
-# it fails where a clock has no tree
+# $(call clock_report,DATABASE,SPEF,LOG) reports each clock's insertion delay and skew at each corner,
+# and fails where a clock has no tree
 define clock_report
 	$(STAGE_ENV) CLOCK_DB=$(1) CLOCK_SPEF=$(2) $(OPENROAD) -threads $(LIGHT_THREADS) scripts/clock_report.tcl 2>&1 | tee $(OUT)/logs/$(3).log; test $${PIPESTATUS[0]} -eq 0
 endef
@@ -399,7 +399,7 @@ clock-report: $(CLOCK_DB)
 	$(call clock_report,$(CLOCK_DB),$(CLOCK_SPEF),6_final_clock)
 
 # The abstract against the GDS and the database, then each corner's Liberty against the netlist with
-# that corner's SPEF; every part runs, and any failure fails the check
+# that corner's SPEF. Every part runs, and any failure fails the check.
 VIEWS_CHECKED ?= $(VIEWS)
 VIEW_CHECK_CORNERS ?= $(VIEW_CORNERS)
 VIEWS_CHECK = $(STAGE_ENV) VIEWS_DIR=$(VIEWS_CHECKED) VIEWS_DESIGN=$(DESIGN) VIEWS_OUT=$(CHECKS)/views
@@ -465,8 +465,8 @@ define formal_sources
 	$(call formal_copy,live_mutant,pss_marker_stage,$(1)/src/pss_marker_stage_mutant.v,2)
 endef
 
-# $(call formal_run,FOLDER,PROOF): the first word of FOLDER/PROOF/status is the verdict. Each proof
-# has its own time-out, and the outer one catches a hung tool.
+# $(call formal_run,FOLDER,PROOF) leaves the verdict as the first word of FOLDER/PROOF/status. Each
+# proof has its own time-out, and the outer one catches a hung tool.
 define formal_run
 FORMAL_SRC=$(abspath $(1))/src TMPDIR=/tmp timeout 900 sby -f -d $(1)/$(2) tests/formal/$(2).sby > $(1)/$(2).log 2>&1
 endef
@@ -520,7 +520,7 @@ clock-image: $(OUT)/5_3_cts.odb
 	convert $(OUT)/layout.png -resize 500x500 runs/layout.png
 
 # CONTINUOUS INTEGRATION
-# The flow runs through global placement; every stage stops on an unconstrained endpoint, an unmatched
+# The flow runs through global placement, and every stage stops on an unconstrained endpoint, an unmatched
 # constraint, an illegal macro or an unconnected supply. Keep-outs are judged only once cells are legalized,
 # so the floorplan check, the scan simulation and the fault tests read the global placement legalized
 # without timing repair.
