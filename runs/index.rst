@@ -148,3 +148,11 @@ Runs
      - not run
      - not run
      - 36,259 design area after the tree
+   * - hold slack of each stage's estimate against sign-off on the release run's databases, margins set (hold-margins)
+     - not run (release databases read)
+     - not run
+     - not run
+     - gap to sign-off at FF, 99th percentile: 32.3 ps placement estimate, 17.9 ps global route; margins 33 and 18 ps
+     - not run
+     - not run
+     - not run
