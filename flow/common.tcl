@@ -80,6 +80,23 @@ proc apply_dont_use {} {
   set_dont_use $loaded
 }
 
+# Setup repair may also swap to the approved SLVT cells, whose share the cell-list check caps at 25%.
+# Other steps keep them out, so that buffers for slew and hold stay RVT or LVT.
+proc repair_setup {} {
+  global cell_dir slvt_cells setup_margin repair_tns_percent
+  set blocked [read_lines $cell_dir/dont_use.txt]
+  set freed {}
+  foreach name [read_lines $cell_dir/approved.txt] {
+    if {[string match *_SL $name] && $name ni $blocked && $name ni $slvt_cells
+        && [llength [get_lib_cells -quiet */$name]] > 0} {
+      lappend freed $name
+    }
+  }
+  unset_dont_use $freed
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+  set_dont_use $freed
+}
+
 proc set_wire_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl

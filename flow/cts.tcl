@@ -471,7 +471,7 @@ write_db $build_dir/5_3_tree.odb
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+repair_setup
 repair_hold $hold_margin placement
 detailed_placement
 optimize_mirroring

@@ -134,7 +134,7 @@ foreach corner [dict keys $repair_corners] {
   read_spef -corner $corner [expr {$corner_spef ne "" ? $corner_spef : [lindex $route_spefs 0]}]
 }
 puts "setup on routed wires: parasitics from $route_spefs"
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+repair_setup
 legalize_and_reroute repair_setup
 
 hold_buffer_rounds $route_hold_margin

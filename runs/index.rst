@@ -156,3 +156,11 @@ Runs
      - not run
      - not run
      - not run
+   * - approved SLVT cells free in the tree's setup repair, on the scan-ordered tree of the release placement (slvt-setup-repair)
+     - clock tree, setup repair only
+     - -26.0
+     - -0.55
+     - not run
+     - not run
+     - not run
+     - 35,829 design area before hold repair
