@@ -164,3 +164,19 @@ Runs
      - not run
      - not run
      - 35,829 design area before hold repair
+   * - approved SLVT cells free in global routing's setup repair, on the closure run's tree (slvt-setup-repair)
+     - global routing
+     - -21.6
+     - -0.49
+     - -9.7 ps at FF; 2,764 buffers
+     - 0
+     - not run
+     - 36,925 design area after global routing
+   * - closure run, make signoff on a clean clone of commit 6553e51 (signoff-closure)
+     - whole sign-off
+     - -120.0
+     - -77.0
+     - -9.1 ps at FF, -10.2 ps at SS; 7,641 buffers
+     - 0
+     - 0
+     - 36,884 design area routed

@@ -44,6 +44,35 @@ legalization.
 The worst endpoint moves from the ingress head registers to ``u_control.u_regs.response_error``. About 1,300 data
 cells became SLVT, so the share stays far below its limit.
 
+A second test ran the global-routing stage of commit 6a7ffa6, whose setup repair frees the same cells, on the tree
+database of the closure run (signoff-closure), where the tree's repair had used RVT and LVT only. The reference is
+the global-routing stage of the closure run itself, on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routing, SS
+     - Setup repair on the route's parasitics, WNS / TNS over endpoints
+     - Stage end, WNS / TNS (estimate)
+     - Hold pins without setup room
+     - Hold buffers
+     - SLVT share of logic instances
+   * - closure run, RVT and LVT
+     - -35.2 ps / -10.4 ns
+     - -76.6 ps / -16.6 ns
+     - 676
+     - 2,137
+     - 2.8% (routed)
+   * - approved SLVT cells free
+     - -15.7 ps / -0.17 ns
+     - -21.6 ps / -0.49 ns
+     - 67
+     - 2,764
+     - 4.0% (3,736 of 92,757)
+
+Hold at FF on the estimate stayed at -9.7 ps in both. The stage's end figures still read the platform's layer
+values, which the closure run's extraction read 43 ps worse on the worst path.
+
 Change
 ------
 
@@ -54,6 +83,6 @@ same database showed 199 SLVT cells blocked before the repair, 93 during it and 
 Not checked
 -----------
 
-- The change was judged at the tree stage only. Hold repair after it, global routing, detailed routing and
-  sign-off were not run with it, so its effect on hold buffers, leakage and the routed share is not known.
+- The change was judged at the tree stage and at global routing, each on its own. Detailed routing and sign-off
+  were not run with it, so its routed slack, leakage and routed share are not known.
 - Placement repair still uses RVT and LVT only.
