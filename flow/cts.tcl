@@ -406,12 +406,14 @@ foreach clock [all_clocks] {
 
 # AXI4-LITE CLOCK ROOT
 # axil_clk is a synchronous divide-by-two of clk with rising edges aligned at the pins, so its
-# smaller tree is delayed at the root until both reach their registers at the same mean latency
+# smaller tree is delayed at the root until both reach their registers at the same mean latency on
+# routed wires, which is the estimate's gap plus the shift measured between them
 proc latency_gaps {} {
-  global repair_corners
+  global repair_corners axil_routed_shift
   set gaps {}
   foreach corner [dict keys $repair_corners] {
-    lappend gaps [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival axil_clk $corner]}]
+    lappend gaps [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival axil_clk $corner]
+      + [dict get $axil_routed_shift $corner]}]
   }
   return $gaps
 }
@@ -441,7 +443,7 @@ lassign [center $port_box] port_x port_y
 set core [$block getCoreArea]
 set location [list $port_x [expr {max($port_y, double([$core yMin]) / $dbu) + 2.0}]]
 set gaps [latency_gaps]
-puts "axil_clk root: clk mean latency minus axil_clk's, by corner: $gaps ps"
+puts "axil_clk root: clk mean latency minus axil_clk's on routed wires, by corner: $gaps ps"
 
 # One buffer is first taken to close the gap, and each later batch uses the delay measured on the last
 set chain 0

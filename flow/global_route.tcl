@@ -60,14 +60,20 @@ check_overflow $build_dir/reports/5_4_congestion.rpt
 # These rounds copy repair_hold's in flow/common.tcl and stay here until that file changes, because
 # any change to it rebuilds every stage from the floorplan.
 proc hold_buffer_rounds {margin} {
-  global hold_rounds hold_setup_room hold_buffer build_dir
+  global hold_rounds hold_setup_room hold_buffer build_dir route_port_hold_offset
   set scan_enable [get_ports scan_en]
   unset_case_analysis $scan_enable
   for {set round 0} {$round < $hold_rounds} {incr round} {
     estimate_parasitics -global_routing
+    # Each query frees the paths of the one before, so their endpoints are taken at once
     set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $margin] {
       get_property $path endpoint
     }]
+    set port_margin [expr {$margin + $route_port_hold_offset}]
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -from [all_inputs -no_clocks] \
+                    -slack_max $port_margin] {
+      lappend endpoints [get_property $path endpoint]
+    }
     set pins {}
     set short 0
     foreach pin [lsort -unique $endpoints] {
@@ -93,24 +99,37 @@ proc hold_buffer_rounds {margin} {
   set_case_analysis 0 $scan_enable
 }
 
-# REPAIR WITH ROUTED WIRES
-# repair_design judges a net by the timer's slew but buffers it on its own Steiner estimate, which left
-# 161 pins over and read 30% light against extraction (electrical-release). It therefore works on the
-# extracted capacitance per layer with a margin, while timing and hold repair keep the platform's values.
-proc repair_routed_electrical {} {
-  global route_layer_rc route_signal_rc route_slew_margin route_cap_margin clock_wire_layer
+# WIRE VALUES
+# Extracted capacitance per layer, for the repairs that must not read the wires light
+proc use_extracted_rc {} {
+  global route_layer_rc route_signal_rc clock_wire_layer
   foreach {layer resistance capacitance} $route_layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
   }
   set_wire_rc -signal -resistance [lindex $route_signal_rc 0] -capacitance [lindex $route_signal_rc 1]
   set_wire_rc -clock -layer $clock_wire_layer
+}
+
+proc use_platform_rc {} {
+  global clock_wire_layer
+  set_wire_parasitics
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+# REPAIR WITH ROUTED WIRES
+# repair_design judges a net by the timer's slew but buffers it on its own Steiner estimate, which left
+# 161 pins over and read 30% light against extraction (electrical-release). It therefore works on the
+# extracted capacitance per layer with a margin. Hold repair keeps the platform's values, on which its
+# margin was measured (hold-margins).
+proc repair_routed_electrical {} {
+  global route_slew_margin route_cap_margin
+  use_extracted_rc
   estimate_parasitics -global_routing
   set scan_enable [get_ports scan_en]
   unset_case_analysis $scan_enable
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   set_case_analysis 0 $scan_enable
-  set_wire_parasitics
-  set_wire_rc -clock -layer $clock_wire_layer
+  use_platform_rc
 }
 
 repair_routed_electrical
@@ -120,6 +139,9 @@ legalize_and_reroute repair_design
 # The global route's parasitics are written once and read back for every corner, so that the repair
 # sizes cells against them without rerouting. With the live global route each resizer move rerouted
 # the whole design, and a repair took 75 minutes for 43 ps (route-release).
+# The parasitics are written with the extracted capacitance per layer: on the platform's values the
+# closure run's worst path read 43 ps and its TNS 4.6 times lighter than in sign-off (signoff-closure).
+use_extracted_rc
 # The estimate writes one file per corner, named after it
 set route_spef $build_dir/reports/5_4_global_route.spef
 set spef_pattern [file rootname $route_spef]*.spef
@@ -136,6 +158,7 @@ foreach corner [dict keys $repair_corners] {
 puts "setup on routed wires: parasitics from $route_spefs"
 repair_setup
 legalize_and_reroute repair_setup
+use_platform_rc
 
 hold_buffer_rounds $route_hold_margin
 legalize_and_reroute hold

@@ -57,11 +57,18 @@ set sram_buffer_offset 3.0
 # axil_clk root delay chain
 set root_delay_buffer BUFx2_ASAP7_75t_R
 set root_delay_limit 40
+# axil_clk reached its registers earlier against clk on routed wires than on the tree's estimate, by
+# these amounts (ps) in the closure run (signoff-closure); the extracted capacitance per layer accounts
+# for 5.2 and 2.7 ps of them
+set axil_routed_shift {slow 26.0 fast 20.0}
 # Clock report leaf fanout limit
 set clock_leaf_fanout 64
 set hold_margin 10
 # On routed wires fast-corner hold came out 11 ps worse than the global route's estimate
 set route_hold_margin 20
+# Paths from input ports read 9.8 ps (FF) and 15.0 ps (SS) more hold slack in the flow than in
+# sign-off, whose port reference register is chosen with one corner loaded (hold-margins)
+set route_port_hold_offset 15
 # Hold buffer rounds
 set hold_buffer BUFx2_ASAP7_75t_R
 set hold_setup_room 60
@@ -80,7 +87,7 @@ set route_iterations 64
 # With M6 free the overflow cleared in 14 rounds
 set congestion_iterations 100
 
-# Electrical repair at global routing reads the wires with the platform's resistance and the release
+# Electrical and setup repair at global routing read the wires with the platform's resistance and the release
 # run's extracted capacitance per layer (kohm/um, fF/um), with margins in percent. With the platform's
 # capacitance the estimate found 186 pins over the slew limit where the extracted wires gave 1,488.
 set route_layer_rc {
