@@ -6,13 +6,11 @@ The DPU carries two instances of ``contrail_pss``, one for each 400 GbE port. Ea
 AXI4-Lite port, both clocks, both resets and the scan pins on the south edge. The behaviour at the ports is given in
 the interface specification.
 
-The block is not signed off yet (see Open items). The figures in these notes come from the release run, recorded in
-"Release run to GDS and whole sign-off". It ran ``make signoff`` on a clean clone of commit 0ac0eee and moved to
-commit 6f244fe for the final stage, the GDS, the views and the ``signoff`` run, which ended SIGNOFF FAIL. The views
-check figures come from ``make check-views`` on the database and GDS of that run, with the views written again from
-its database by ``make views`` as of commit a9dcdf0. The abstract, the netlist and the three Liberty views came out
-identical to those of the release run, and the two constraint files, one for each mode, are new. All of these figures
-will change with the next release run.
+The block is not signed off yet (see Open items). The figures in these notes come from the closure run,
+``make signoff`` of commit 6553e51 on a clean clone, recorded in "Closure flow to GDS and whole sign-off". That run
+built the block from synthesis to GDS, wrote the views from its final database and ran ``signoff`` in both modes at
+every corner, which ended SIGNOFF FAIL. The project's own checks that followed, the views check among them, all
+passed. All of these figures will change with the next full run.
 
 Pins
 ----
@@ -61,12 +59,12 @@ Clocks
      - 943 ps (1.06 GHz)
      - 10 ns
      - DPU core clock
-     - 7.56 / 8.02 fF
+     - 2.75 / 3.25 fF
    * - ``axil_clk``
      - 1886 ps, ``clk`` divided by two
      - 10 ns
      - DPU clock divider
-     - 1.02 / 1.09 fF
+     - 1.13 / 1.20 fF
 
 The rising edges of ``clk`` and ``axil_clk`` must be aligned at the pins within 25 ps in either direction, with each
 rising edge of ``axil_clk`` on a rising edge of ``clk``. The block times the paths between its two clocks as
@@ -76,7 +74,7 @@ balances the path from the divider register to the ``axil_clk`` pin against the 
 instance.
 
 The clock trees of the block start at the pins. The table gives their insertion delay as the midpoint of early and
-late arrival at each register clock pin, from the clock report of the final stage of the release run on extracted
+late arrival at each register clock pin, from the clock report of the final stage of the closure run on extracted
 wires.
 
 .. list-table::
@@ -88,26 +86,32 @@ wires.
      - ``axil_clk`` registers, mean (ps)
      - ``clk`` in the Liberty view, min / max clock tree path (ps)
    * - SS
-     - 453.6 / 509.7 / 638.5
-     - 429.0
-     - 507.7
-     - 351.8 / 613.7
+     - 358.1 / 383.2 / 413.8
+     - 387.6
+     - 356.7
+     - 338.5 / 405.9
    * - TT
-     - 338.9 / 381.8 / 471.7
-     - 323.1
-     - 362.9
-     - 273.1 / 458.5
+     - 285.7 / 305.5 / 334.0
+     - 308.7
+     - 274.2
+     - 272.2 / 329.6
    * - FF
-     - 274.3 / 309.8 / 377.6
-     - 263.0
-     - 284.7
-     - 224.8 / 370.4
+     - 246.0 / 263.1 / 290.5
+     - 265.3
+     - 229.2
+     - 236.2 / 288.2
 
-The port budgets count from the mean clock arrival at the block registers, not from the pin. The top treats each clock
-pin as a sink with an insertion delay of that mean (509.7 ps after the pin at SS, 381.8 ps at TT and 309.8 ps at FF).
-The top registers that exchange data with the block are then clocked together with the block registers. A difference
-moves time between the block budgets and the top paths, and when the block registers are late, the outputs lose what
-the inputs gain. The Liberty views carry the range of each clock pin, without derate, as ``min_clock_tree_path`` and
+The port budgets count from the mean clock arrival at the block registers, not from the pin. The top treats both clock
+pins as sinks with the insertion delay of the ``clk`` mean (383.2 ps after the pin at SS, 305.5 ps at TT and 263.1 ps
+at FF), which keeps the pins aligned. The top registers that exchange data with the block are then clocked together
+with the ``clk`` registers of the block. A difference moves time between the block budgets and the top paths, and
+when the block registers are late, the outputs lose what the inputs gain. The ``axil_clk`` registers are reached
+26.5 ps (SS) to 33.9 ps (FF) before the ``clk`` registers, and the AXI4-Lite budgets count from their own mean. The
+top paths to the AXI4-Lite inputs therefore lose that much of their budget, and the paths from the AXI4-Lite outputs
+gain it.
+
+At SS the port registers lie within 20.9 ps of the ``clk`` mean and within 45.2 ps of the ``axil_clk`` mean. The
+Liberty views carry the range of each clock pin, without derate, as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs.
 
 Port budgets
@@ -156,14 +160,13 @@ after the arrival (943 - 470 ps, less 28 ps of setup uncertainty). The budgets a
 each input, the clocks included, and 5 fF on each output. The top keeps to that driver and load at the pins, or times
 the difference flat.
 
-In the sign-off of the release run, the output budgets held in both modes at all corners. The tightest was
-``scan_out[3]``, with 10.6 ps of setup slack at SS. Two input budgets do not hold, and both are open items.
+In the sign-off of the closure run, the output budgets held in setup and hold, in both modes at all corners. The
+tightest was ``scan_out[3]``, with 33.7 ps of setup slack at SS. The input budgets held in setup as well, because no
+input reaches an endpoint that fails in sign-off. The tightest was ``m_axis_tready``, with 5.2 ps at SS at a
+clock-gate enable of the egress output register. One input budget does not hold, and it is an open item.
 
-- ``m_axis_tready`` misses its 470 ps at SS by 75.8 ps, at the clock-gate enables of the egress skid register. The
-  figure is from a flat timing of the views at SS, with the netlist, its parasitics and the function constraints
-  loaded into OpenROAD outside the flow. The worst setup path of sign-off at TT is the same one, with 64.6 ps to
-  spare.
-- Hold with a minimum delay of 0 fails by 6.3 ps at SS on ``scan_in[10]``, into a scan input.
+- Hold with a minimum delay of 0 fails on ``scan_in[5]``, into the scan input of a gearbox register of pipe 3, by
+  10.2 ps at SS, 5.6 ps at TT and 5.4 ps at FF in both modes.
 
 Resets
 ------
@@ -252,16 +255,16 @@ against the bump grid of the DPU still needs the drop to be run again at the rea
 
    * - Rail
      - Limit
-     - Release run
+     - Closure run
      - Worst point
    * - ``VDD``
      - 3%
-     - 1.20% (8.39 mV)
-     - ``clkbuf_leaf_2_clk`` at (69.0, 129.3) um
+     - 1.50% (10.5 mV)
+     - ``sram_clock_buffer_3`` at (69.0, 208.2) um
    * - ``VSS``
      - 3%
-     - 2.37% (16.6 mV)
-     - ``wire1635`` at (86.1, 86.4) um
+     - 2.01% (14.1 mV)
+     - ``wire1651`` at (87.1, 86.4) um
 
 The drop is static, at TT and 0.70 V, on the workload power with ideal supplies at the feed points. The share of the
 block is the specification's 3% per rail, from the bumps to its cells. The drop of the package, bumps and supply of
@@ -276,17 +279,17 @@ Power
    * - Part, workload run at TT in function
      - Power
    * - whole block
-     - 114.6 mW
+     - 120.8 mW
    * - SRAM macros (estimate)
      - 80.1 mW
    * - clock network
-     - 9.7 mW
+     - 15.0 mW
    * - leakage
-     - 1.9 mW
+     - 2.0 mW
 
 The SRAM views are typical-only abstracts, and their power is an estimate. Each macro adds the estimate of the
 requirements, listed below, to the power of its kit Liberty model, which is about 3.0 mW each (42.1 mW for the 14).
-Two instances take about 229 mW.
+Two instances take about 242 mW.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +317,7 @@ Scan
 Sixteen chains of SDFH flops run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 shift on ``clk`` and chain 15
 on ``axil_clk``, and no chain crosses between clocks. The SDFH cell has only an inverted output. Each flop therefore
 inverts, and a chain of odd length delivers its data inverted. The SRAMs are on no chain. The lengths below come from
-the shift simulation of the routed netlist in the release run (``make scan-sim``), which passed on all chains.
+the shift simulation of the routed netlist in the closure run (``make scan-sim``), which passed on all chains.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +392,7 @@ out what the top applies itself:
   ports. The top derates the block arcs as it derates its own paths, or keeps that much margin on paths through the
   block pins.
 - No input slew. The arcs assume sharp edges at the pins, the clock pins included. With the ``BUFx2_ASAP7_75t_R``
-  driver of the budgets, the views stay within 9.7 ps of the netlist.
+  driver of the budgets, the views stay within 6.5 ps of the netlist.
 - One clock-to-output table serves the early and the late arrival, so the early arrival of a view is late by up to the
   figure in the table. The top keeps that much hold margin on paths from the block outputs, or times them flat with
   the netlist and parasitics.
@@ -404,14 +407,14 @@ out what the top applies itself:
      - Port slack taken by the block's derates
      - Early clock-to-output late by up to
    * - SS
-     - 22.5 to 46.7 ps
-     - 24.4 ps
+     - 19.4 to 41.4 ps
+     - 25.6 ps
    * - TT
-     - 16.7 to 34.3 ps
-     - 18.7 ps
+     - 14.6 to 29.5 ps
+     - 17.1 ps
    * - FF
-     - 13.3 to 27.1 ps
-     - 15.3 ps
+     - 12.0 to 24.0 ps
+     - 13.3 ps
 
 The figures are from the views check below. A view written with several corners loaded gets the slow-corner
 clock-to-output at all corners, which is why each view is written in a separate session.
@@ -442,7 +445,8 @@ project. It fails on a missing file, on a line that it cannot read and on any it
    * - output hold (the early clock-to-output)
      - 30 ps
 
-On the views above, the check passed at all corners. The largest differences, view minus netlist, are these.
+On the views of the closure run, the check passed at all corners. The largest differences, view minus netlist, are
+these.
 
 .. list-table::
    :header-rows: 1
@@ -453,35 +457,42 @@ On the views above, the check passed at all corners. The largest differences, vi
      - Output setup
      - Output hold
    * - SS
-     - -3.4 ps
-     - +6.0 ps
-     - +9.7 ps
-     - +24.4 ps
+     - +3.4 ps
+     - +3.4 ps
+     - +6.5 ps
+     - +25.6 ps
    * - TT
-     - +0.9 ps
-     - +1.9 ps
-     - +4.4 ps
-     - +18.7 ps
+     - +2.0 ps
+     - +1.8 ps
+     - +4.1 ps
+     - +17.1 ps
    * - FF
      - +1.5 ps
-     - -0.6 ps
-     - +2.5 ps
-     - +15.3 ps
+     - +1.1 ps
+     - +2.7 ps
+     - +13.3 ps
 
-``make faults`` writes a fast-corner view with the slow corner loaded beside it, and the check must fail on it.
+``make signoff`` also writes a fast-corner view with the slow corner loaded beside it, and the check must fail on
+it. In the closure run the check rejected it.
 
 Open items
 ----------
 
-The misses of the release run stand among the pending rows of the sign-off configuration. Those that reach the
-integration are listed below.
+The misses of the closure run stand among the pending rows of the sign-off configuration, and all of them reach the
+integration.
 
-- Setup misses by 199.8 ps at SS on 5,860 endpoints, the ``m_axis_tready`` budget among them, and the block does not
-  yet run at 943 ps at SS. Setup passes at TT and FF.
-- Hold misses by 10.1 ps at FF on 6 endpoints, by 1.3 ps at TT on one, and at SS on the ``scan_in[10]`` port (see Port
-  budgets).
-- One port register of pipe 3 is clocked 97.8 ps after the mean at SS, against 47.15 ps allowed.
-- Clock slew reaches 75.0 ps at TT on 30 clock pins against 60 ps, and 1,488 pins exceed the 0.32 ns slew limit at SS.
+- Setup misses by 120.0 ps at SS on 3,244 of 52,303 endpoints (77.0 ns in all), and the block does not yet run at
+  943 ps at SS. The worst are the enables of the copied gearbox lane clock gates, and no port path is among the
+  misses. Setup passes at TT and FF.
+- Hold misses by 10.2 ps at SS and 5.6 ps at TT on the ``scan_in[5]`` port (see Port budgets). At FF it misses by
+  9.1 ps on 3 endpoints. Two are paths from the AXI4-Lite write data to the create registers of the core, where the
+  ``axil_clk`` tree is 33.9 ps early, and the third is the ``scan_in[5]`` port.
+- Two clock-gate enables in the gearbox of pipe 2 exceed the 0.32 ns slew limit at SS, with 0.3206 and 0.3201 ns.
+
+The other open items of the block change nothing at its ports. The flow's port constraints pick their reference
+register differently from sign-off, which moves only the estimates of the flow stages, and two mutants survive in the
+end-marker path, neither of which changes a port. Release 1.0 is not declared, and the views above are those of
+commit 6553e51.
 
 The two constraint files have not yet been read by a ``signoff`` run, and no flat timing of the DPU with two instances
 has been run.

@@ -82,7 +82,7 @@ Closed:
 - The project's own checks, each with a fault test: the four-state reset run, the scan shift simulation, the cell
   list and SLVT check, the clock insertion and skew report, and the views check. `make signoff` runs them even when
   `signoff` fails, and then still fails.
-- The hand-off views with a standalone SDC for each mode, and the integration notes (with the release run's
+- The hand-off views with a standalone SDC for each mode, and the integration notes (with the closure run's
   figures).
 - A style pass over the RTL, bench, scripts and documents, in comments and wording only.
 
