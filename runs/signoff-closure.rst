@@ -132,8 +132,9 @@ made.
 Hold
 ----
 
-Three endpoints miss at FF by up to 9.1 ps, on paths from the AXI4-Lite write data (``axil_clk``) to the create
-registers of the control unit (``clk``). They carry 33 ps of hold uncertainty between the clocks, and the
+Three endpoints miss at FF, in both modes. Two are paths from the AXI4-Lite write data (``axil_clk``) to the create
+registers of the control unit (``clk``), by 9.1 and 5.7 ps, and the third is ``scan_in[5]`` into a gearbox register of
+pipe 3, by 5.4 ps. They carry 33 ps of hold uncertainty between the clocks, and the
 ``axil_clk`` tree reaches its registers 33.9 ps before ``clk`` at FF (26.5 ps at SS), where the release run's was
 2 ps early at SS. Five hold buffers already stand on the worst path:
 
@@ -155,7 +156,8 @@ Not checked
 
 - No ECO ran on the routed database.
 - The hold margins were not set from this run's gaps.
-- Which of the 3,244 failing setup endpoints start or end at a port was not read.
+- Which of the 3,244 failing setup endpoints end at an output port was read from sign-off's reports: none. Which
+  start at an input was read by tracing each input's fan-out in the views netlist: none.
 - The setup repair with SLVT cells, now in the flow, ran at the tree and at global routing only, each on its own
   (slvt-setup-repair). It was not routed.
 - The gaps between the stage estimates and sign-off were not measured again on this run's tree.

@@ -29,10 +29,10 @@ global routing only (run record "SLVT cells in setup repair"), not routed or sig
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C | 943 ps with 28 ps uncertainty | WNS -120.0 ps, TNS -77.0 ns (3,244 of 52,303 endpoints), at the enables of the copied gearbox lane clock gates; placed WNS -20.6 ps with ideal clocks | signoff slack; placement stage |
-| Hold | 8 ps uncertainty, met at SS and FF | -9.1 ps at FF (3 endpoints, AXI4-Lite write data to the create registers), -5.6 ps at TT and -10.2 ps at SS (one scan input each), in both modes | signoff slack |
+| Hold | 8 ps uncertainty, met at SS and FF | -9.1 ps at FF (3 endpoints: two AXI4-Lite write data bits to the create registers, -9.1 and -5.7 ps, and `scan_in[5]`, -5.4 ps), -5.6 ps at TT and -10.2 ps at SS (`scan_in[5]` each), in both modes | signoff slack |
 | AXI4-Lite clock | 530 MHz (1886 ps), divide-by-two of the core clock | no `axil_clk` endpoint fails; worst setup 165.0 ps and hold 19.0 ps on extracted wires | final stage report |
 | Modes | function, and scan shift at 100 MHz on 16 chains with clock gating throughout | both modes timed at SS, TT and FF; shift mode fails only in hold (row above) | signoff slack |
-| Input and output delay | ingress 380 ps, egress 470 ps, AXI4-Lite 940 ps | port register skew within 20.9 ps of the mean at SS (limit 47.15 ps); which of the failing setup endpoints start or end at a port was not read | signoff clocks, slack |
+| Input and output delay | ingress 380 ps, egress 470 ps, AXI4-Lite 940 ps | port register skew within 20.9 ps of the mean at SS (limit 47.15 ps); no input reaches a failing setup endpoint (each input's fan-out traced in the views netlist); outputs hold, the tightest `scan_out[3]` with 33.7 ps at SS | signoff clocks, slack |
 | Outline | rectangle, 1.4:1 | core 208.224 x 291.600 um (1.400:1), die 216.864 x 300.240 um (65,111 um2, goal at most 65,112) | `make check-floorplan` in CI; signoff size |
 | Starting utilization | 56% | 56.04% after scan replacement; 58% placed, 60% after the tree, 61% routed | `make check-floorplan` in CI; stage reports |
 | Edges | pipes west, egress east, AXI4-Lite and clocks south | 1,412 ports on their edges and layers | `make check-floorplan` in CI |
@@ -95,8 +95,8 @@ Open, each with its figure in `signoff/pending` or above:
   from -76.6 ps and -16.6 ns to -21.6 ps and -0.49 ns; it has not been routed. The gearbox enable change recorded
   in "Placement with gearbox clock-gate enables off the descriptor pop" would take the descriptor stage out of these
   paths, and it is not in the freeze.
-- Hold misses by 9.1 ps at FF on 3 endpoints from `axil_clk` to `clk`, whose tree is 33.9 ps later at FF, and by 10.2 ps at SS and 5.6 ps at TT on
-  one scan input of pipe 3. Global routing left 676 hold pins without setup room, 67 in the SLVT test. No ECO stage
+- Hold misses by 9.1 and 5.7 ps at FF on 2 endpoints from `axil_clk` to `clk`, whose tree is 33.9 ps later at FF, and by 10.2 ps at SS,
+  5.6 ps at TT and 5.4 ps at FF on one scan input of pipe 3 (`scan_in[5]`). Global routing left 676 hold pins without setup room, 67 in the SLVT test. No ECO stage
   runs on the routed database yet. The gaps between each stage's estimate and sign-off were measured on the release
   run (run record "Hold margins from measured parasitic gaps"), and the stage margins (10 and 20 ps) are not yet
   set from them.
