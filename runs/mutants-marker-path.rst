@@ -12,6 +12,8 @@ lock,design,bench,coverage,mutants -j 3``). Every check passed, and two mutants 
      note: survivor 17 (all): rtl/pss_egress_marker.v:81: '~filled[k]' inverted, in the logic of u_egress.marker.slot[2].target
      note: survivor 94 (control): rtl/pss_marker_stage.v:113: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_marker.u_stage.live
 
+The line numbers are those of commit 0c2502f; the comment pass since moved the two lines to 80 and 112.
+
 Neither mutant changes a port in any input sequence, so no bench case can catch them. The RTL and the bench are
 unchanged.
 
