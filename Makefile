@@ -227,7 +227,7 @@ check-floorplan: $(PLACED_ODB)
 # FAULT TESTS
 FAULTS := $(BUILD)/faults
 
-faults: fault-cells fault-stages fault-floorplan fault-xcheck fault-scan-sim fault-check-cells fault-clock fault-formal
+faults: fault-cells fault-stages fault-floorplan fault-xcheck fault-release-order fault-scan-sim fault-check-cells fault-clock fault-formal
 
 # A constraint that matches nothing and a clock left out must each stop a stage
 .PHONY: fault-stages
@@ -286,6 +286,20 @@ fault-xcheck:
 	! $(MAKE) --no-print-directory xcheck RTL_DIR=$(abspath $(FAULTS))/xcheck/rtl CHECKS=$(FAULTS)/xcheck > $(FAULTS)/xcheck/run.log 2>&1
 	grep -q "xcheck: FAIL s_axil_bvalid is x" $(FAULTS)/xcheck/run.log
 	@echo "fault-xcheck: write response without reset found unknown"
+
+# A release search that runs downward must fail the release run at its first pick after the core reset.
+# The bench runs through signoff in a copy of the sources with the mutated arbiter.
+.PHONY: fault-release-order
+fault-release-order:
+	rm -rf $(FAULTS)/release && mkdir -p $(FAULTS)/release
+	cp -r design.json rtl tb signoff $(FAULTS)/release/
+	sed -i -f tests/faults/release_downward.sed $(FAULTS)/release/rtl/pss_egress_pick.v
+	test "$$(diff rtl/pss_egress_pick.v $(FAULTS)/release/rtl/pss_egress_pick.v | grep -c '^>')" -eq 17
+	! (cd $(FAULTS)/release && signoff run signoff/$(DESIGN).toml --only bench -j $(SIGNOFF_CORES) --out bench) > $(FAULTS)/release/run.log 2>&1
+	grep -q "bench  *15 of 16 items passed" $(FAULTS)/release/run.log
+	grep -q "^BENCH FAIL release order (five contexts releasing): release 0 went to context 14, expected 1 " \
+	  "$(FAULTS)/release/bench/bench/run.test=release,seed=7.log"
+	@echo "fault-release-order: a downward release search rejected"
 
 # A chain that skips one flop must fail the shift of that chain alone
 .PHONY: fault-scan-sim

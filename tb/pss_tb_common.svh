@@ -279,6 +279,7 @@
   int far_handovers [int][$];
   int index_handover [32];
   int pending_markers [$];
+  int release_next;               // first context of the release search, -1 unknown
 
   // STAGING SHADOW
   bit [511:0] staged_template;
@@ -414,6 +415,7 @@
     end
     far_handovers.delete();
     pending_markers.delete();
+    release_next = 0;
     staged_template = '0;
     staged_far = 16'd0;
     staged_version = 32'd0;

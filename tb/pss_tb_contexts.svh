@@ -230,16 +230,21 @@
 
   // RELEASE ROUND-ROBIN
   // Contexts spread over the index range park a few packets each and release together once a stalled egress
-  // resumes. Between two released packets of one context, every other context with a packet still to come
-  // must send exactly one, in either rotation and from any start.
-  task automatic release_round_robin(input int indices [$], input int counts [$], input int spare,
+  // resumes. A park on pipe 3, paused inside its packet, holds the hold port until the last end marker has left,
+  // and every context is then releasing at the first pick. The order must follow the search upward from
+  // release_next, which the caller makes known by a core reset or by a release that the bench saw.
+  task automatic release_round_robin(input int indices [$], input int counts [$], input int spare, input int holder,
                                      input int resume_delay, input string label);
     int group [$];
     int missing [$];
     int h;
+    int owner;
+    int slow;
     int extra;
+    int first;
 
     // Park every context's packets
+    // The last barriers go on pipes 0 to 2, because pipe 3 carries the paused park.
     set_gaps(0);
     set_ready_mode(0);
     next_park_sure = 1'b1;
@@ -250,27 +255,43 @@
       end
       create_handover(h, indices[k]);
       group.push_back(h);
-      missing.push_back(k % PIPES);
-      send_barriers_except(h, k % PIPES);
+      missing.push_back(k % 3);
+      send_barriers_except(h, k % 3);
       for (int n = 0; n < counts[k]; n++) begin
-        void'(send_handover_packet((k % PIPES + random_range(1, PIPES - 1)) % PIPES, h, random_range(4, 200)));
+        void'(send_handover_packet((k % 3 + random_range(1, PIPES - 1)) % PIPES, h, random_range(4, 200)));
       end
     end
+    owner = new_handover(fresh_far(), 8'd50, 8'd51, random_percent(50), {label, ", paused park"});
+    if (index_handover[holder] != 0) begin
+      wait_state(holder, STATE_IDLE, 20000, label);
+    end
+    create_handover(owner, holder);
+    send_barriers_except(owner, 0);
     wait_pipes_empty(4000, label);
     run_cycles(30);
+
+    // Park paused inside its packet
+    slow = send_handover_packet(3, owner, 4096);
+    while (!(drive_id[3] == slow && drive_beat[3] >= 8)) begin
+      @(posedge clk);
+    end
+    pipe_gap_percent[3] = 100;
     next_park_sure = 1'b0;
+    run_cycles(20);
     foreach (indices[k]) begin
       expect_status(indices[k], STATE_WAITING, 0, int'(4'hF & ~(4'd1 << missing[k])), counts[k], label);
     end
+    expect_status(holder, STATE_WAITING, 0, 'hE, 1, {label, ", paused park"});
 
     // Last barriers, egress stalled
+    first = release_next;
     order_log.delete();
     order_log_enable = 1'b1;
     set_ready_mode(2);
     foreach (group[k]) begin
       void'(send_barrier(missing[k], group[k]));
     end
-    wait_pipes_empty(1000, label);
+    wait_pipes_empty_except(3, 1000);
     run_cycles(40);
 
     // Create beside the marker reads
@@ -286,12 +307,26 @@
         set_ready_mode(0);
       end
     join
+
+    // Releases once the park ends
+    foreach (group[k]) begin
+      wait_marker(group[k], 4000);
+    end
+    if (packet_in_last[slow] != 0) begin
+      fail({"bench: the paused park ended before the end markers left (", label, ")"});
+    end
+    pipe_gap_percent[3] = 0;
     foreach (group[k]) begin
       wait_closed(group[k], 8000);
     end
     wait_egress_idle(16, 4000, label);
     order_log_enable = 1'b0;
-    check_release_rotation(group, label);
+    check_release_order(group, counts, first, label);
+
+    // Release of the paused park
+    void'(send_barrier(0, owner));
+    wait_closed(owner, 4000);
+    wait_packet_seen(slow, 2000);
 
     // Marker of the spare context
     send_barriers(extra, 0);
@@ -299,86 +334,85 @@
     wait_closed(extra, 2000);
   endtask
 
-  function automatic void check_release_rotation(input int group [$], input string label);
-    int owner [$];
-    int marker_at [int];
-    int last_at [int];
-    int settled;
+  // Each pick takes the first context at or above the search start, wrapping to 0, that still has a packet.
+  function automatic void check_release_order(input int group [$], input int counts [$], input int first,
+                                              input string label);
+    int remaining [32];
+    bit member [int];
+    int expected [$];
+    int seen [$];
+    int last_marker;
+    int first_release;
     int entry;
     int h;
-    int next;
-    int between;
-    int judged;
-    string order;
+    int c;
+    int total;
+    string expected_text;
+    string seen_text;
 
-    // Owner of each egress packet
-    foreach (group[k]) begin
-      marker_at[group[k]] = -1;
-      last_at[group[k]] = -1;
+    if (first < 0) begin
+      fail({"bench: the release search start is not known (", label, ")"});
+      return;
     end
+
+    // Required order
+    total = 0;
+    for (int i = 0; i < 32; i++) begin
+      remaining[i] = 0;
+    end
+    foreach (group[k]) begin
+      member[group[k]] = 1'b1;
+      remaining[ho_index[group[k]]] = counts[k];
+      total += counts[k];
+    end
+    c = first;
+    expected_text = "";
+    for (int n = 0; n < total; n++) begin
+      while (remaining[c] == 0) begin
+        c = (c + 1) % num_contexts;
+      end
+      expected.push_back(c);
+      expected_text = {expected_text, $sformatf(" %0d", c)};
+      remaining[c]--;
+      c = (c + 1) % num_contexts;
+    end
+
+    // Seen order
+    last_marker = -1;
+    first_release = -1;
+    seen_text = "";
     foreach (order_log[i]) begin
       entry = order_log[i];
       h = entry < 0 ? -entry : packet_after[entry];
-      if (!marker_at.exists(h)) begin
-        owner.push_back(0);
-      end else if (entry < 0) begin
-        marker_at[h] = i;
-        owner.push_back(0);
-      end else begin
-        last_at[h] = i;
-        owner.push_back(h);
+      if (member.exists(h)) begin
+        if (entry < 0) begin
+          last_marker = i;
+        end else begin
+          if (first_release < 0) begin
+            first_release = i;
+          end
+          seen.push_back(ho_index[h]);
+          seen_text = {seen_text, $sformatf(" %0d", ho_index[h])};
+        end
       end
     end
-    settled = 0;
-    foreach (group[k]) begin
-      if (marker_at[group[k]] < 0 || last_at[group[k]] < 0) begin
-        fail($sformatf("bench: context %0d of %s sent no end marker or no released packet", ho_index[group[k]], label));
+    $display("RELEASE_ORDER %s: from context %0d, contexts%s", label, first, seen_text);
+
+    if (first_release >= 0 && first_release < last_marker) begin
+      fail($sformatf("release order (%s): a packet of context %0d left before the last end marker, while a park held the hold port",
+                     label, seen[0]));
+      return;
+    end
+    if (seen.size() != expected.size()) begin
+      fail($sformatf("release order (%s): %0d releases, expected %0d", label, seen.size(), expected.size()));
+      return;
+    end
+    foreach (expected[n]) begin
+      if (seen[n] != expected[n]) begin
+        fail($sformatf("release order (%s): release %0d went to context %0d, expected %0d (search from context %0d, expected%s, seen%s)",
+                       label, n, seen[n], expected[n], first, expected_text, seen_text));
         return;
       end
-      if (marker_at[group[k]] + 1 > settled) begin
-        settled = marker_at[group[k]] + 1;
-      end
-    end
-    order = "";
-    for (int i = settled; i < owner.size(); i++) begin
-      if (owner[i] != 0) begin
-        order = {order, $sformatf(" %0d", ho_index[owner[i]])};
-      end
-    end
-    $display("RELEASE_ORDER %s: contexts%s", label, order);
-
-    // Rotation check
-    judged = 0;
-    for (int i = settled; i < owner.size(); i++) begin
-      if (owner[i] != 0) begin
-        next = -1;
-        for (int j = i + 1; j < owner.size() && next < 0; j++) begin
-          if (owner[j] == owner[i]) begin
-            next = j;
-          end
-        end
-        if (next >= 0) begin
-          foreach (group[k]) begin
-            if (group[k] != owner[i] && last_at[group[k]] > next) begin
-              between = 0;
-              for (int j = i + 1; j < next; j++) begin
-                if (owner[j] == group[k]) begin
-                  between++;
-                end
-              end
-              if (between != 1) begin
-                fail($sformatf("release order (%s): %0d packets of context %0d between two of context %0d, expected 1 with both releasing throughout (order after the markers:%s)",
-                               label, between, ho_index[group[k]], ho_index[owner[i]], order));
-                return;
-              end
-              judged++;
-            end
-          end
-        end
-      end
-    end
-    if (judged < 2 * group.size()) begin
-      fail($sformatf("bench: only %0d release pairs judged (%s)", judged, label));
     end
   endfunction
 

@@ -503,6 +503,14 @@
     if (order_log_enable) begin
       order_log.push_back(id);
     end
+
+    // Release search after this packet
+    // A packet that may have been forwarded directly leaves the search start unknown.
+    if (packet_park[id] == PARK_SURE) begin
+      release_next = (ho_index[packet_after[id]] + 1) % num_contexts;
+    end else if (packet_park[id] == PARK_MAY) begin
+      release_next = -1;
+    end
   endtask
 
   task automatic egress_packet_beat(input longint now);

@@ -969,13 +969,19 @@
     finish_run("release");
 
     // round-robin over releasing contexts
+    // A core reset starts the first group's search at context 0, because the releases above leave it unknown.
+    // The second group's search starts after context 8, the last release that the bench saw.
     watchdog_cycles = cycle + 40000;
+    core_reset_pulse(0.5, CORE_RESET_CYCLES);
+    wait_core_reopened(100);
+    after_core_reset("before the release round-robin");
+    set_timing(15, 2000, 2);
     indices = {1, 4, 10, 11, 14};
     counts = {3, 4, 5, 7, 7};
-    release_round_robin(indices, counts, 6, 4, "five contexts releasing");
+    release_round_robin(indices, counts, 6, 8, 4, "five contexts releasing");
     indices = {0, 2, 7, 9, 12, 13, num_contexts - 1};
     counts = {5, 3, 6, 4, 3, 6, 5};
-    release_round_robin(indices, counts, 5, 12, "seven contexts releasing");
+    release_round_robin(indices, counts, 5, 3, 12, "seven contexts releasing");
     finish_run("release round-robin");
 
     // park behind a stalled release
