@@ -22,7 +22,9 @@ foreach line [read_lines $drc_report] {
 }
 puts "detailed route: $violations violations"
 if {$violations > 0} {
-  stage_error "detailed route left $violations violations ($drc_report)"
+  # The routed database is kept beside the report, so that a repair can start from it
+  write_db $build_dir/5_5_detail_route_violations.odb
+  stage_error "detailed route left $violations violations ($drc_report, $build_dir/5_5_detail_route_violations.odb)"
 }
 
 set unrouted {}

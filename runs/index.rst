@@ -180,3 +180,11 @@ Runs
      - 0
      - 0
      - 36,884 design area routed
+   * - second closure run, make signoff on a clean clone of commit ef21b70, stopped at detailed routing (route-closure-2)
+     - detailed routing, one violation left
+     - -43.5 (global route estimate on the extracted capacitance)
+     - -8.5
+     - -1.7 ps at FF (same estimate); 8,405 buffers
+     - 0
+     - 1 router violation
+     - 36,823 design area after global routing

@@ -22,9 +22,11 @@ The routed and sign-off figures below come from the closure run (run record "Clo
 sign-off"): `make signoff THREADS=8` on a clean clone of commit 6553e51, with an empty build folder, from synthesis
 to the end of the own checks in 5 hours 10 minutes. Its `signoff` run in both modes at every corner ended SIGNOFF FAIL, with
 setup, hold and two slew pins open, and every other check passing once the pending rows that no longer fail are
-removed. Commits after 6553e51 change the flow's setup repair (it may now use the approved SLVT cells), and the
-RTL, scripts and documents in comments and wording only. The changed setup repair was run at the tree and at
-global routing only (run record "SLVT cells in setup repair"), not routed or signed off.
+removed. Commits after 6553e51 change the flow's setup repair (it may now use the approved SLVT cells, and at
+global routing it reads the extracted capacitance per layer), the hold margin of input-port paths at global routing,
+the aim of the `axil_clk` root delay, the bench's release order check, and the RTL, scripts and documents in
+comments and wording only. A second closure run of commit ef21b70 stopped at detailed routing with one violation
+(run record "Second closure run, stopped at detailed routing"), so these changes have no sign-off figure yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -106,6 +108,13 @@ Open, each with its figure in `signoff/pending` or above:
 - Two mutants survive in the end-marker path, and no test can catch them because neither changes a port. The
   argument and the proofs that `make formal` reruns are in the run record "Surviving mutants in the end-marker
   path".
+- The second closure run (commit ef21b70) stopped at detailed routing: one M2 spacing violation between a
+  long-wire repair buffer's net and the west edge of a hold-buffer SRAM, kept from the router's 17th to its 64th
+  iteration. Its global route ended at -43.5 ps and -8.5 ns on the extracted capacitance (-76.6 ps and -16.6 ns in
+  the closure run on the platform's values), with no copied lane gate enable among the ten worst endpoints. No rule
+  keeps repair buffers off the macro edges yet. The detailed routing stage now keeps its database when it stops.
+- The comment-only RTL changes since the closure run changed the synthesis netlist (73,203 cells against 73,792)
+  and the placement after it (placed WNS -73.7 ps against -20.6 ps), so the flow's results follow the RTL's text.
 - Release 1.0 (section below).
 
 ## Release
