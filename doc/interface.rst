@@ -417,6 +417,10 @@ Conflicts on one resource
      - the marker read goes first, the build waits
    * - parking against releasing on the hold buffer
      - the release goes on, the park waits and only its pipe stalls. A waiting park goes before the next release.
+   * - parks of several pipes on the hold buffer
+     - one park moves at a time, in an order that is free. A pipe decides no further packet until its own park has
+       moved or been dropped, so a later new-version packet of that pipe is handled by the state its context has
+       then.
    * - several barriers of one context in one cycle
      - all are counted in the barrier bits of that cycle
    * - a create taking effect while a packet of its FAR is being classified

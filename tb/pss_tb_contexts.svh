@@ -8,7 +8,10 @@
   bit [7:0] sweep_old [32];
   bit [7:0] sweep_new [32];
 
-  // Plain packets use FARs 0100 to 05FF, so neither a FAR nor its complement may fall there.
+  // Plain packets use FARs 0100 to 05FF, so neither a FAR nor its complement may fall there. A FAR handed out
+  // is kept, because two handovers can be drawn before either is created.
+  bit fresh_given [int];
+
   function automatic bit [15:0] fresh_far();
     bit [15:0] far;
     bit [15:0] complement;
@@ -16,7 +19,9 @@
       far = 16'(random32());
       complement = ~far;
       if (!(far >= 16'h0100 && far < 16'h0600) && !(complement >= 16'h0100 && complement < 16'h0600)
-          && !far_handovers.exists(int'(far)) && !far_handovers.exists(int'(complement))) begin
+          && !far_handovers.exists(int'(far)) && !far_handovers.exists(int'(complement))
+          && !fresh_given.exists(int'(far)) && !fresh_given.exists(int'(complement))) begin
+        fresh_given[int'(far)] = 1'b1;
         return far;
       end
     end

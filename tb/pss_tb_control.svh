@@ -104,7 +104,8 @@
     end
   endtask
 
-  task automatic wait_state(input int index, input int state, input int limit, input string reason);
+  task automatic wait_state(input int index, input int state, input int limit, input string reason,
+                            input int queued = -1);
     int got_state;
     bit got_flag;
     bit [3:0] got_bits;
@@ -113,11 +114,12 @@
     start = cycle;
     forever begin
       read_status(index, got_state, got_flag, got_bits, got_queued);
-      if (got_state == state) begin
+      if (got_state == state && (queued < 0 || got_queued == queued)) begin
         return;
       end
       if (cycle - start > limit) begin
-        fail($sformatf("context %0d stays in state %0d, waiting for %0d (%s)", index, got_state, state, reason));
+        fail($sformatf("context %0d stays in state %0d with %0d queued, waiting for state %0d (%s)", index, got_state,
+                       got_queued, state, reason));
       end
       run_cycles(8);
     end

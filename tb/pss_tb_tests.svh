@@ -885,7 +885,9 @@
       void'(send_handover_packet(n % 3, h, n < 6 ? 1500 : random_range(65, 700)));
     end
     wait_pipes_empty(3000, "release rate");
-    run_cycles(30);
+    // A pipe decides its next packet only once its last park has moved through the hold port, so the
+    // last barrier waits until every park is counted, however long the backlog.
+    wait_state(ho_index[h], STATE_WAITING, 2000, "release rate", 9);
     next_park_sure = 1'b0;
     next_gapless = 1'b0;
     void'(send_barrier(3, h));
@@ -902,7 +904,7 @@
       released.push_back(send_handover_packet(0, h, 1500));
     end
     wait_pipes_empty(3000, "arrivals while releasing");
-    run_cycles(30);
+    wait_state(ho_index[h], STATE_WAITING, 2000, "arrivals while releasing", 3);
     next_park_sure = 1'b0;
     void'(send_barrier(3, h));
     wait_marker(h, 2000);
@@ -952,9 +954,10 @@
     start_handover(16'h4841, 8'd9, 8'd10, 1'b1, "released together, second", other);
     send_barriers_except(h, 3);
     send_barriers_except(other, 3);
+    // Sixteen packets of at most 16 cells fit the empty hold buffer, so none is dropped.
     for (int n = 0; n < 8; n++) begin
-      void'(send_handover_packet(n % 3, h, random_range(1, 1500)));
-      void'(send_handover_packet((n + 1) % 3, other, random_range(1, 1500)));
+      void'(send_handover_packet(n % 3, h, random_range(1, 1024)));
+      void'(send_handover_packet((n + 1) % 3, other, random_range(1, 1024)));
     end
     wait_pipes_empty(4000, "released together");
     run_cycles(30);
