@@ -180,3 +180,11 @@ Runs
      - 0
      - 0
      - 36,884 design area routed
+   * - bench seeds 1 to 600 of the release run, bench expectations corrected, RTL unchanged (release-seeds)
+     - RTL simulation only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
