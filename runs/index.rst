@@ -188,3 +188,11 @@ Runs
      - 0
      - 1 router violation
      - 36,823 design area after global routing
+   * - bench seeds 1 to 600 of the release run, bench expectations corrected, RTL unchanged (release-seeds)
+     - RTL simulation only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
