@@ -115,6 +115,12 @@ Open, each with its figure in `signoff/pending` or above:
   keeps repair buffers off the macro edges yet. The detailed routing stage now keeps its database when it stops.
 - The comment-only RTL changes since the closure run changed the synthesis netlist (73,203 cells against 73,792)
   and the placement after it (placed WNS -73.7 ps against -20.6 ps), so the flow's results follow the RTL's text.
+- Two defects of the grant loop (`rtl/pss_egress_grant.v`) break the 10-cycle end-marker limit, found by running
+  the handover test on seeds 1 to 600 (run record "Release run over further seeds"): 29 seeds end with end-marker latencies of
+  11 to 47 cycles. When two last barriers complete a context in one cycle, the marker request comes a cycle late
+  and a packet is cut through meanwhile; and in a packet's last cycle the next packet of the same pipe can be cut
+  through before its first word has arrived. The committed seeds pass, the bench list is full at twelve runs, and the
+  RTL is not yet changed, since either fix touches the grant loop, the known critical path.
 - Release 1.0 (section below).
 
 ## Release
