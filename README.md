@@ -43,7 +43,7 @@ comments and wording only. A second closure run of commit ef21b70 stopped at det
 | Cell list | no instance outside the approved list | every one of 92,131 routed logic instances on the list | `make check-cells` on the routed database |
 | SLVT share | at most 25% of instances | 2.84% of the routed logic instances (2,618, the clock buffers and gates) | `make check-cells` on the routed database |
 | Pass-through latency | at most 12 cycles | 8 (`pass_latency_cycles`) | signoff bench |
-| End-marker latency | at most 10 cycles | 10 (`end_marker_latency_cycles`) | signoff bench |
+| End-marker latency | at most 10 cycles | 10 (`end_marker_latency_cycles`) on the committed seeds; 11 to 47 on 29 of 600 further seeds of the handover test (open, below) | signoff bench; run record "Release run over further seeds" |
 | Egress throughput | 1000 beats per kcycle | 1000 (`egress_beats_per_kcycle`) | signoff bench |
 | Size | about 74,000 cells at 16 contexts (corrected from 48,000, ceiling 96,000), 14 SRAM macros | 73,778 synthesized cells (68,263 without buffers and ties) and 23,753 flops at 16 contexts, 14 macros; per unit in the specification | signoff size; synthesis |
 | Scan | 16 chains, shift at 100 MHz | 15 `clk` chains of 1,576 or 1,577 flops and one `axil_clk` chain of 103; every chain shifts in simulation of the routed netlist | `make scan-sim` on the routed database |
