@@ -126,8 +126,8 @@ Open, each with its figure in `signoff/pending` or above:
 ## Release
 
 Release 1.0 is not declared yet. It needs a clean `make signoff` of the commit that carries it, run after the last
-change to the repository's content, and the run named above is of an earlier commit. The flow has changed since
-that run (setup repair may use SLVT cells), and the RTL, scripts and documents have had a style pass.
+change to the repository's content. The last complete run is of commit 6553e51; the flow has changed since, and the
+run of commit ef21b70 stopped at detailed routing. The two grant-loop defects above also stand against a release.
 
 ## Tools
 
