@@ -85,6 +85,32 @@ proc slew_violations {} {
   return [sta::max_slew_violation_count]
 }
 
+# Swaps each candidate (name, old and new cell) and undoes those that take a hold path through the
+# cell below the margin, judged with scan_en free on one timing update. Returns the undone names.
+proc swap_guarded {candidates} {
+  global scan_enable eco_hold_margin
+  unset_case_analysis $scan_enable
+  set hold_before [dict create]
+  dict for {inst_name cells} $candidates {
+    dict set hold_before $inst_name [hold_slack $inst_name]
+  }
+  dict for {inst_name cells} $candidates {
+    replace_cell $inst_name [lindex $cells 1]
+  }
+  set undo {}
+  dict for {inst_name cells} $candidates {
+    set after [hold_slack $inst_name]
+    if {$after < $eco_hold_margin && $after < [dict get $hold_before $inst_name]} {
+      lappend undo $inst_name
+    }
+  }
+  foreach inst_name $undo {
+    replace_cell $inst_name [lindex [dict get $candidates $inst_name] 0]
+  }
+  set_case_analysis 0 $scan_enable
+  return $undo
+}
+
 lassign [setup_figures] wns_before tns_before
 set slew_before [slew_violations]
 set slvt_before $slvt_count
@@ -101,14 +127,14 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                   -slack_max $eco_setup_margin] {
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set inst_name [get_full_name [get_cells -of_objects $pin]]
-      if {[dict exists $candidates $inst_name] || [dict exists $kept $inst_name]
-          || [dict exists $clock_drivers $inst_name]} {
+      set cell [get_cells -of_objects [get_property $point pin]]
+      set inst_name [get_full_name $cell]
+      if {[dict exists $candidates $inst_name] || [dict exists $kept $inst_name]} {
         continue
       }
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
+      # The database keeps the escaped name, so the instance is found through the timer
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || [dict exists $clock_drivers [$inst getName]]} {
         continue
       }
       set master [[$inst getMaster] getName]
@@ -129,30 +155,11 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     set candidates [dict create {*}[lrange $candidates 0 [expr {2 * $room - 1}]]]
   }
 
-  # Hold slack before the swap, with scan_en free
-  unset_case_analysis $scan_enable
-  set hold_before [dict create]
+  set undone [llength [swap_guarded $candidates]]
   dict for {inst_name cells} $candidates {
-    dict set hold_before $inst_name [hold_slack $inst_name]
-  }
-  dict for {inst_name cells} $candidates {
-    replace_cell $inst_name [lindex $cells 1]
-  }
-  # Judged on one timing update, then undone together
-  set undo {}
-  dict for {inst_name cells} $candidates {
-    set after [hold_slack $inst_name]
-    if {$after < $eco_hold_margin && $after < [dict get $hold_before $inst_name]} {
-      lappend undo $inst_name
-    }
     dict set kept $inst_name 1
   }
-  foreach inst_name $undo {
-    replace_cell $inst_name [lindex [dict get $candidates $inst_name] 0]
-  }
-  set undone [llength $undo]
   incr slvt_count [expr {[dict size $candidates] - $undone}]
-  set_case_analysis 0 $scan_enable
   set swapped [expr {[dict size $candidates] - $undone}]
   incr swapped_total $swapped
   incr undone_total $undone
@@ -163,6 +170,69 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     break
   }
 }
+
+# SLEW ON ROUTED WIRES
+# A pin over the slew limit on extracted wires gets the SLVT cell of the same footprint for its net's
+# driver, the one lever that moves no wire. On the third closure run's database this took the misses
+# from 17 to 10 (slew-skew-trace). The same hold guard as above undoes a swap.
+proc slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)$} $line -> pin_name]} {
+      dict set pins $pin_name 1
+    }
+  }
+  if {[dict size $pins] == 0 && [slew_violations] > 0} {
+    stage_error "eco: [slew_violations] slew violations, but none read from the slew report"
+  }
+  return [dict keys $pins]
+}
+
+proc slew_drivers {} {
+  global clock_drivers slvt_targets
+  set candidates [dict create]
+  foreach pin_name [slew_pins] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set inst_name [get_full_name $cell]
+      if {[dict exists $candidates $inst_name]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || [dict exists $clock_drivers [$inst getName]]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(.*_ASAP7_75t)_(R|L)$} $master -> stem] && [dict exists $slvt_targets ${stem}_SL]} {
+        dict set candidates $inst_name [list $master ${stem}_SL]
+      }
+    }
+  }
+  return $candidates
+}
+
+set slew_swapped 0
+set slew_undone 0
+set slew_mid [slew_violations]
+set candidates [slew_drivers]
+if {[dict size $candidates] > 0 && $slvt_count + [dict size $candidates] <= $slvt_cap} {
+  set slew_undone [llength [swap_guarded $candidates]]
+  set slew_swapped [expr {[dict size $candidates] - $slew_undone}]
+  incr slvt_count $slew_swapped
+}
+puts [format "eco: slew, %d violations, %d drivers to SLVT, %d undone for hold, %d violations after" \
+  $slew_mid $slew_swapped $slew_undone [slew_violations]]
 
 lassign [setup_figures] wns_after tns_after
 set slew_after [slew_violations]
