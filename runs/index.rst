@@ -220,3 +220,11 @@ Runs
      - not run
      - not run
      - not run
+   * - slew misses and late leaves traced on the third closure run; ECO with driver swaps for slew on its routed database; tree trial on its placement (slew-skew-trace)
+     - ECO stage on the routed database; tree stage and a plain global route for the trial
+     - +1.6 (ECO's view, unchanged)
+     - 0
+     - not rerun
+     - not run
+     - not run
+     - not run
