@@ -100,11 +100,17 @@ Closed:
 Open, each with its figure in `signoff/pending` or above:
 
 - 17 pins over the 0.32 ns slew limit at SS (10 at TT, 8 at FF): eight scan enable pins of pipe 1's head clock
-  gates, two scan connections and five data pins, worst 0.609 ns. The closure run had 2. Not yet traced; the ECO
-  stage does not repair slew.
+  gates, two scan connections and five data pins, worst 0.609 ns. The closure run had 2. Traced (run record "Slew
+  misses and late clock leaves beside the hold buffer SRAMs"): all sit on five nets that cross or go round the hold
+  buffer SRAM column, routed up to 3.6 times global routing's estimate. The ECO stage now gives such nets' drivers
+  the SLVT cell of the same footprint, which took them to 10 on this run's database; the rest need buffers or
+  shorter routes, which the ECO cannot give without routing.
 - 2 of 1,296 `clk` port registers of pipe 1's head, worst `head_data[273]`, are up to 75.3 ps off the mean at SS
   (limit 47.15 ps), and the `clk` registers spread from 351.5 to 495.4 ps at SS (skew 143.8 ps, 55.7 ps in the
-  closure run). Not yet traced; both this and the slew misses above sit at pipe 1's head.
+  closure run). Traced in the same record: their leaves hang on a driver across the SRAM from them, and the net
+  goes round the SRAM's end (86.7 ps of wire at SS), which the tree's estimate does not see. A tree trial that feeds
+  such leaves from their side brought pipe 1's head from 57.6 to 30.7 ps after the mean on a global route estimate;
+  it is not in the flow (branch `work-cross`) and has not been routed.
 - The grant-loop fixes have not been through the flow. A module-level synthesis puts the grant stage alone 35 ps
   faster and the egress unit's loop endpoints 20 to 60 ps slower; the block synthesizes to 73,253 cells with them.
 - The integration notes carry the closure run's figures, not the third closure run's.
