@@ -6,11 +6,12 @@ The DPU carries two instances of ``contrail_pss``, one for each 400 GbE port. Ea
 AXI4-Lite port, both clocks, both resets and the scan pins on the south edge. The behaviour at the ports is given in
 the interface specification.
 
-The block is not signed off yet (see Open items). The figures in these notes come from the closure run,
-``make signoff`` of commit 6553e51 on a clean clone, recorded in "Closure flow to GDS and whole sign-off". That run
-built the block from synthesis to GDS, wrote the views from its final database and ran ``signoff`` in both modes at
-every corner, which ended SIGNOFF FAIL. The project's own checks that followed, the views check among them, all
-passed. All of these figures will change with the next full run.
+The block is not signed off yet (see Open items). The figures in these notes come from the fourth closure run,
+``make signoff`` of commit 2fb34a2 on a clean clone with the ECO stage of commit 6e547a0, recorded in "Fourth closure
+run, the grant-loop RTL through the flow". That run built the block from synthesis to GDS on the present RTL, wrote
+the views from its final database and ran ``signoff`` in both modes at every corner, which ended SIGNOFF FAIL. The
+project's own checks that followed, the views check among them, all passed. All of these figures will change with
+the next full run.
 
 Pins
 ----
@@ -74,8 +75,8 @@ balances the path from the divider register to the ``axil_clk`` pin against the 
 instance.
 
 The clock trees of the block start at the pins. The table gives their insertion delay as the midpoint of early and
-late arrival at each register clock pin, from the clock report of the final stage of the closure run on extracted
-wires.
+late arrival at each register clock pin, from the clock report of the final stage of the fourth closure run on
+extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -86,31 +87,31 @@ wires.
      - ``axil_clk`` registers, mean (ps)
      - ``clk`` in the Liberty view, min / max clock tree path (ps)
    * - SS
-     - 358.1 / 383.2 / 413.8
-     - 387.6
-     - 356.7
-     - 338.5 / 405.9
+     - 348.1 / 381.5 / 417.8
+     - 383.1
+     - 404.9
+     - 328.1 / 411.6
    * - TT
-     - 285.7 / 305.5 / 334.0
-     - 308.7
-     - 274.2
-     - 272.2 / 329.6
+     - 276.8 / 306.5 / 341.1
+     - 307.3
+     - 311.8
+     - 263.1 / 338.1
    * - FF
-     - 246.0 / 263.1 / 290.5
-     - 265.3
-     - 229.2
-     - 236.2 / 288.2
+     - 238.6 / 266.5 / 301.2
+     - 266.7
+     - 260.7
+     - 228.6 / 300.2
 
 The port budgets count from the mean clock arrival at the block registers, not from the pin. The top treats both clock
-pins as sinks with the insertion delay of the ``clk`` mean (383.2 ps after the pin at SS, 305.5 ps at TT and 263.1 ps
+pins as sinks with the insertion delay of the ``clk`` mean (381.5 ps after the pin at SS, 306.5 ps at TT and 266.5 ps
 at FF), which keeps the pins aligned. The top registers that exchange data with the block are then clocked together
 with the ``clk`` registers of the block. A difference moves time between the block budgets and the top paths, and
 when the block registers are late, the outputs lose what the inputs gain. The ``axil_clk`` registers are reached
-26.5 ps (SS) to 33.9 ps (FF) before the ``clk`` registers, and the AXI4-Lite budgets count from their own mean. The
-top paths to the AXI4-Lite inputs therefore lose that much of their budget, and the paths from the AXI4-Lite outputs
-gain it.
+23.4 ps after the ``clk`` registers at SS, 5.3 ps after at TT and 5.9 ps before at FF, and the AXI4-Lite budgets count
+from their own mean. The top paths to the AXI4-Lite inputs therefore gain or lose that much of their budget, and the
+paths from the AXI4-Lite outputs the opposite.
 
-At SS the port registers lie within 20.9 ps of the ``clk`` mean and within 45.2 ps of the ``axil_clk`` mean. The
+At SS the port registers lie within 36.3 ps of the ``clk`` mean and within 33.8 ps of the ``axil_clk`` mean. The
 Liberty views carry the range of each clock pin, without derate, as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs.
 
@@ -160,13 +161,9 @@ after the arrival (943 - 470 ps, less 28 ps of setup uncertainty). The budgets a
 each input, the clocks included, and 5 fF on each output. The top keeps to that driver and load at the pins, or times
 the difference flat.
 
-In the sign-off of the closure run, the output budgets held in setup and hold, in both modes at all corners. The
-tightest was ``scan_out[3]``, with 33.7 ps of setup slack at SS. The input budgets held in setup as well, because no
-input reaches an endpoint that fails in sign-off. The tightest was ``m_axis_tready``, with 5.2 ps at SS at a
-clock-gate enable of the egress output register. One input budget does not hold, and it is an open item.
-
-- Hold with a minimum delay of 0 fails on ``scan_in[5]``, into the scan input of a gearbox register of pipe 3, by
-  10.2 ps at SS, 5.6 ps at TT and 5.4 ps at FF in both modes.
+In the sign-off of the fourth closure run, the budgets held in hold at every corner and in setup at TT and FF, in
+both modes. At SS in function mode 13 endpoints miss setup by up to 17.0 ps; all are clock-gate enables inside the
+gearboxes, and no port path is among them. The tightest port slacks of this run were not read out of its reports.
 
 Resets
 ------
@@ -255,16 +252,16 @@ against the bump grid of the DPU still needs the drop to be run again at the rea
 
    * - Rail
      - Limit
-     - Closure run
+     - Fourth closure run
      - Worst point
    * - ``VDD``
      - 3%
-     - 1.50% (10.5 mV)
-     - ``sram_clock_buffer_3`` at (69.0, 208.2) um
+     - 1.44% (10.1 mV)
+     - ``sram_clock_buffer_5`` at (69.0, 135.3) um
    * - ``VSS``
      - 3%
-     - 2.01% (14.1 mV)
-     - ``wire1651`` at (87.1, 86.4) um
+     - 2.41% (16.9 mV)
+     - ``wire3328`` at (34.1, 233.3) um
 
 The drop is static, at TT and 0.70 V, on the workload power with ideal supplies at the feed points. The share of the
 block is the specification's 3% per rail, from the bumps to its cells. The drop of the package, bumps and supply of
@@ -279,17 +276,17 @@ Power
    * - Part, workload run at TT in function
      - Power
    * - whole block
-     - 120.8 mW
+     - 121.6 mW
    * - SRAM macros (estimate)
      - 80.1 mW
    * - clock network
-     - 15.0 mW
+     - 14.7 mW
    * - leakage
      - 2.0 mW
 
 The SRAM views are typical-only abstracts, and their power is an estimate. Each macro adds the estimate of the
 requirements, listed below, to the power of its kit Liberty model, which is about 3.0 mW each (42.1 mW for the 14).
-Two instances take about 242 mW.
+Two instances take about 243 mW.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +314,7 @@ Scan
 Sixteen chains of SDFH flops run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 shift on ``clk`` and chain 15
 on ``axil_clk``, and no chain crosses between clocks. The SDFH cell has only an inverted output. Each flop therefore
 inverts, and a chain of odd length delivers its data inverted. The SRAMs are on no chain. The lengths below come from
-the shift simulation of the routed netlist in the closure run (``make scan-sim``), which passed on all chains.
+the shift simulation of the routed netlist in the fourth closure run (``make scan-sim``), which passed on all chains.
 
 .. list-table::
    :header-rows: 1
@@ -478,21 +475,18 @@ it. In the closure run the check rejected it.
 Open items
 ----------
 
-The misses of the closure run stand among the pending rows of the sign-off configuration, and all of them reach the
-integration.
+The misses of the fourth closure run stand in the pending rows of the sign-off configuration.
 
-- Setup misses by 120.0 ps at SS on 3,244 of 52,303 endpoints (77.0 ns in all), and the block does not yet run at
-  943 ps at SS. The worst are the enables of the copied gearbox lane clock gates, and no port path is among the
-  misses. Setup passes at TT and FF.
-- Hold misses by 10.2 ps at SS and 5.6 ps at TT on the ``scan_in[5]`` port (see Port budgets). At FF it misses by
-  9.1 ps on 3 endpoints. Two are paths from the AXI4-Lite write data to the create registers of the core, where the
-  ``axil_clk`` tree is 33.9 ps early, and the third is the ``scan_in[5]`` port.
-- Two clock-gate enables in the gearbox of pipe 2 exceed the 0.32 ns slew limit at SS, with 0.3206 and 0.3201 ns.
+- Setup misses by 17.0 ps at SS in function mode on 13 of 52,264 endpoints (73 ps in all), all clock-gate enables
+  inside the gearboxes, so the block does not yet run at 943 ps at SS. No port path is among them, and setup passes at
+  TT and FF and in shift mode.
+- Three pins exceed the 0.32 ns slew limit at SS (worst 0.338 ns), two at TT and seven at FF (up to 0.330 ns), among
+  them the scan enable pins of the clock gates at pipe 1's head. None is a port.
 
 The other open items of the block change nothing at its ports. The flow's port constraints pick their reference
 register differently from sign-off, which moves only the estimates of the flow stages, and two mutants survive in the
-end-marker path, neither of which changes a port. Release 1.0 is not declared, and the views above are those of
-commit 6553e51.
+end-marker path, neither of which changes a port. Release 1.0 is not declared, and the views above are those of the
+fourth closure run.
 
-The two constraint files have not yet been read by a ``signoff`` run, and no flat timing of the DPU with two instances
-has been run.
+The two constraint files of the views have not yet been read by a ``signoff`` run, and no flat timing of the DPU
+with two instances has been run.

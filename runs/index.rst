@@ -228,3 +228,11 @@ Runs
      - not run
      - not run
      - not run
+   * - fourth closure run, make signoff of commit 2fb34a2 (present RTL) with the ECO stage of 6e547a0 (route-closure-4)
+     - whole sign-off
+     - -17.0 (13 endpoints)
+     - -0.073
+     - passes, worst +3.1 ps at FF; 5,069 hold buffers at the tree, 3,928 at global routing
+     - 0
+     - 0
+     - 36,936 design area after global routing
