@@ -389,7 +389,7 @@ out what the top applies itself:
   ports. The top derates the block arcs as it derates its own paths, or keeps that much margin on paths through the
   block pins.
 - No input slew. The arcs assume sharp edges at the pins, the clock pins included. With the ``BUFx2_ASAP7_75t_R``
-  driver of the budgets, the views stay within 6.5 ps of the netlist.
+  driver of the budgets, the views stay within 6.8 ps of the netlist.
 - One clock-to-output table serves the early and the late arrival, so the early arrival of a view is late by up to the
   figure in the table. The top keeps that much hold margin on paths from the block outputs, or times them flat with
   the netlist and parasitics.
@@ -404,14 +404,14 @@ out what the top applies itself:
      - Port slack taken by the block's derates
      - Early clock-to-output late by up to
    * - SS
-     - 19.4 to 41.4 ps
-     - 25.6 ps
+     - 20.1 to 44.3 ps
+     - 26.1 ps
    * - TT
-     - 14.6 to 29.5 ps
-     - 17.1 ps
+     - 15.9 to 31.7 ps
+     - 19.4 ps
    * - FF
-     - 12.0 to 24.0 ps
-     - 13.3 ps
+     - 13.0 to 25.0 ps
+     - 15.6 ps
 
 The figures are from the views check below. A view written with several corners loaded gets the slow-corner
 clock-to-output at all corners, which is why each view is written in a separate session.
@@ -442,7 +442,7 @@ project. It fails on a missing file, on a line that it cannot read and on any it
    * - output hold (the early clock-to-output)
      - 30 ps
 
-On the views of the closure run, the check passed at all corners. The largest differences, view minus netlist, are
+On the views of the fourth closure run, the check passed at all corners. The largest differences, view minus netlist, are
 these.
 
 .. list-table::
@@ -454,23 +454,23 @@ these.
      - Output setup
      - Output hold
    * - SS
-     - +3.4 ps
-     - +3.4 ps
-     - +6.5 ps
-     - +25.6 ps
+     - +2.1 ps
+     - +3.7 ps
+     - +6.8 ps
+     - +26.1 ps
    * - TT
-     - +2.0 ps
-     - +1.8 ps
-     - +4.1 ps
-     - +17.1 ps
+     - +2.1 ps
+     - +2.2 ps
+     - +4.3 ps
+     - +19.4 ps
    * - FF
-     - +1.5 ps
-     - +1.1 ps
-     - +2.7 ps
-     - +13.3 ps
+     - +1.4 ps
+     - +1.3 ps
+     - +2.8 ps
+     - +15.6 ps
 
 ``make signoff`` also writes a fast-corner view with the slow corner loaded beside it, and the check must fail on
-it. In the closure run the check rejected it.
+it. In the fourth closure run the check rejected it.
 
 Open items
 ----------

@@ -4,7 +4,7 @@ Fourth closure run, the grant-loop RTL through the flow
 ``make signoff THREADS=8`` in a clean clone of commit 2fb34a2 from an empty build folder, the first run of the RTL
 with the grant-loop fixes (run record "End-marker fixes in the grant loop"). The ECO stage's slew swaps and its
 instance lookup (commit 6e547a0, run record "Slew misses and late clock leaves beside the hold buffer SRAMs") were
-pulled into the clone while detailed routing ran, before the ECO stage started; every other stage ran the scripts of
+pulled into the clone while global routing ran, before the ECO stage started; every other stage ran the scripts of
 commit 2fb34a2, which are the same in 6e547a0. The flow is otherwise that of the third closure run.
 
 Stages
@@ -103,6 +103,11 @@ Clock report on routed wires (``scripts/clock_report.tcl`` on the final database
 With the new placement no leaf hangs across the SRAM column from pipe 1's head, and the port registers come within
 their budget of the mean without the tree trial; the ``clk`` skew is half the third closure run's.
 
+The own checks that ``make signoff`` runs after sign-off passed: the four-state reset run (1,920 checks, none
+unknown), the scan shift simulation of the routed netlist (16 chains), the cell list with 9.41% SLVT (8,755 of
+93,069 logic instances), the clock report and the views check at SS, TT and FF, which rejected the view written
+with two corners loaded. ``make signoff`` then ended with a failure, since ``signoff`` had.
+
 What failed or was not checked
 ------------------------------
 
@@ -111,5 +116,5 @@ What failed or was not checked
 - Three slew pins at SS, seven at FF; the ECO's swaps cannot shorten the scan enable net of pipe 1's head gates.
 - The pending rows of the run were those of the third closure run, so the port skew row, which no longer has a miss
   under it, failed the clocks check; the rows are now those of this run, and the run has not been repeated with them.
-- The whole run took about 5 hours 20 minutes, against the 4.5 hours asked.
+- The whole run took about 5 hours 35 minutes with the own checks, against the 4.5 hours asked.
 - Why global routing needed 3,928 hold buffers here against 2,624 was not read.

@@ -77,9 +77,9 @@ Closed:
   `axil_clk` root shift at global routing.
 - Detailed routing clean: a ring of one gcell round each macro holds back half of its M2 and M3 tracks at global
   routing, after the second closure run stopped on a spacing violation at a macro edge.
-- `make signoff` runs to its end from a clean clone; the fourth closure run took about 5 hours 25 minutes in all
-  (synthesis to the tree 53, global routing 84, detailed routing 82 at a 43.8 GB peak, the ECO 18 and sign-off 58
-  minutes). Routing, gate simulation, equivalence, structure,
+- `make signoff` runs to its end from a clean clone; the fourth closure run took about 5 hours 35 minutes with its
+  own checks (synthesis to the tree 53, global routing 84, detailed routing 82 at a 43.8 GB peak, the ECO 18 and
+  sign-off 58 minutes). Routing, gate simulation, equivalence, structure,
   crossings, placement, macros, grid, power, IR drop, DRC, LVS, corners, parasitics, constraints and the bench goals
   pass.
 - Clock structure (run record "Clock structure from the floorplan"): every clock gate is copied to its register
