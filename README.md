@@ -79,9 +79,8 @@ Closed:
   routing, after the second closure run stopped on a spacing violation at a macro edge.
 - `make signoff` runs to its end from a clean clone; the fourth closure run took about 5 hours 35 minutes with its
   own checks (synthesis to the tree 53, global routing 84, detailed routing 82 at a 43.8 GB peak, the ECO 18 and
-  sign-off 58 minutes). Routing, gate simulation, equivalence, structure,
-  crossings, placement, macros, grid, power, IR drop, DRC, LVS, corners, parasitics, constraints and the bench goals
-  pass.
+  sign-off 58 minutes). Routing, gate simulation, equivalence, structure, crossings, placement, macros, grid, power,
+  IR drop, DRC, LVS, corners, parasitics, constraints and the bench goals pass.
 - Clock structure (run record "Clock structure from the floorplan"): every clock gate is copied to its register
   groups, one tree reaches the gates and the ungated registers, and the clock buffers and gates are SLVT. No clock
   pin is over the 60 ps slew limit on routed wires (worst 42.1 ps), the `clk` port registers lie within 36.3 ps of
