@@ -11,11 +11,17 @@ set eco_corners {slow SS typical TT fast FF}
 # swaps from resting on that agreement alone
 set eco_setup_margin 5.0
 # ps. Hold on the ports reads up to 15 ps light here against sign-off, so a swap must not take a
-# path below this
+# path from an input port below this
 set eco_hold_margin 15.0
+# ps. Hold on extracted wires equals sign-off's at 48,606 of 49,919 endpoints and 1,286 of the rest
+# are port paths (hold-margins), so a path that starts at a register keeps the setup margin
+set eco_register_hold_margin $eco_setup_margin
 # Percent of logic instances, against the cell-list check's cap of 25
 set eco_slvt_share 20.0
 set eco_rounds 10
+# Rounds of the clock arrival step; ps of clock-pin slew at any corner, against sign-off's 60 at TT
+set eco_skew_rounds 4
+set eco_clock_slew 55.0
 
 read_corner_libraries $eco_corners
 read_db $build_dir/5_6_eco_named.odb
@@ -85,10 +91,21 @@ proc slew_violations {} {
   return [sta::max_slew_violation_count]
 }
 
+# Worst hold slack through an instance's pins on paths from input ports, with scan_en free
+proc port_hold_slack {inst_name} {
+  set worst 1e30
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -through [get_pins -quiet $inst_name/*] \
+                  -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+    set worst [get_property $path slack]
+  }
+  return $worst
+}
+
 # Swaps each candidate (name, old and new cell) and undoes those that take a hold path through the
-# cell below the margin, judged with scan_en free on one timing update. Returns the undone names.
+# cell below the margin, judged with scan_en free on one timing update: the port margin for paths
+# from input ports, the register margin for the rest. Returns the undone names.
 proc swap_guarded {candidates} {
-  global scan_enable eco_hold_margin
+  global scan_enable eco_hold_margin eco_register_hold_margin
   unset_case_analysis $scan_enable
   set hold_before [dict create]
   dict for {inst_name cells} $candidates {
@@ -100,7 +117,10 @@ proc swap_guarded {candidates} {
   set undo {}
   dict for {inst_name cells} $candidates {
     set after [hold_slack $inst_name]
-    if {$after < $eco_hold_margin && $after < [dict get $hold_before $inst_name]} {
+    if {$after >= $eco_hold_margin || $after >= [dict get $hold_before $inst_name]} {
+      continue
+    }
+    if {$after < $eco_register_hold_margin || [port_hold_slack $inst_name] < $eco_hold_margin} {
       lappend undo $inst_name
     }
   }
@@ -171,6 +191,253 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   }
 }
 
+# CLOCK ARRIVAL AT FAILING CAPTURES
+# An endpoint still within the margin after the swaps above has its cells SLVT already. In the run
+# record "Fourth closure run, the grant-loop RTL through the flow" these were copied gearbox lane
+# gates and hold buffer SRAM inputs, clocked up to 114 ps before their launching register. The
+# clock buffer that drives the capture pin takes the RVT cell of its footprint, then the LVT one,
+# which delays that branch and moves no wire; a branch whose buffer has both climbs to the buffer
+# above. A swap is kept if the worst setup slack through the instances below the buffer rises,
+# their hold stays above the register margin or rises, the buffer's sinks keep their clock slew,
+# and no register on a port path hangs below it, since the port budgets count from the mean
+# arrival and the hold margin of port paths is larger.
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Instances that a clock cell clocks, through buffers and gates
+proc clock_cone {inst} {
+  set cone {}
+  set todo [list $inst]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo current]
+    foreach iterm [$current getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal]} {
+          lappend cone [$sink getInst]
+          lappend todo [$sink getInst]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+proc sta_name {inst} {
+  set sta_inst [sta::find_instance [$inst getName]]
+  if {$sta_inst eq "NULL" || $sta_inst eq ""} {
+    stage_error "eco: the timer has no instance [$inst getName]"
+  }
+  return [get_full_name $sta_inst]
+}
+
+# Worst slack of one kind through the pins of the instances
+proc cone_slack {insts property} {
+  set worst 1e30
+  foreach inst $insts {
+    foreach pin [get_pins -quiet [sta_name $inst]/*] {
+      set slack [get_property $pin $property]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc sink_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -quiet [sta_name $inst]/*] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    foreach sink [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+      set slew [get_property $sink slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Cells that the flow may use: approved and not barred
+set usable [dict create]
+foreach name [read_lines $cell_dir/approved.txt] {
+  if {$name ni $barred && [llength [get_lib_cells -quiet */$name]] > 0} {
+    dict set usable $name 1
+  }
+}
+
+# Registers that a port path starts or ends at, with scan_en free
+unset_case_analysis $scan_enable
+set port_registers [dict create]
+foreach {side ports count} [list from [all_inputs -no_clocks] 1 to [all_outputs] 1000] {
+  foreach path [find_timing_paths -$side $ports -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count $count -unique_paths_to_endpoint] {
+    set pin [expr {$side eq "from" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+  }
+}
+set_case_analysis 0 $scan_enable
+if {[dict size $port_registers] == 0} {
+  stage_error "eco: no register found on a port path"
+}
+puts "eco: [dict size $port_registers] registers on port paths keep their clock"
+
+lassign [setup_figures] wns_skew_before tns_skew_before
+set slew_skew_before [slew_violations]
+set skew_tried [dict create]
+set skew_kept [dict create]
+for {set round 0} {$round < $eco_skew_rounds} {incr round} {
+  set candidates [dict create]
+  set skipped_port 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $eco_setup_margin] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set clock_pin [clock_input $inst]
+    set driver [expr {$clock_pin eq "" ? "" : [net_driver [$clock_pin getNet]]}]
+    while {$driver ne ""} {
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(BUF\w*_ASAP7_75t)_(SL|L|R)$} $master -> stem vt]} {
+        set driver ""
+        break
+      }
+      set next ""
+      foreach slower [dict get {SL {R L} L {R} R {}} $vt] {
+        if {![dict exists $skew_tried [$driver getName] $slower] && \
+            [dict exists $usable ${stem}_$slower]} {
+          set next $slower
+          break
+        }
+      }
+      if {$next ne ""} {
+        break
+      }
+      set clock_pin [clock_input $driver]
+      set driver [expr {$clock_pin eq "" ? "" : [net_driver [$clock_pin getNet]]}]
+    }
+    if {$driver eq "" || [dict exists $candidates [$driver getName]]} {
+      continue
+    }
+    set cone [clock_cone $driver]
+    set on_port 0
+    foreach sink $cone {
+      if {[dict exists $port_registers [$sink getName]]} {
+        set on_port 1
+        break
+      }
+    }
+    dict set skew_tried [$driver getName] $next 1
+    if {$on_port} {
+      incr skipped_port
+      continue
+    }
+    dict set candidates [$driver getName] [list $driver $master ${stem}_$next $cone]
+  }
+  if {[dict size $candidates] == 0} {
+    puts "eco: clock round $round, no clock buffer left to try ($skipped_port over port registers)"
+    break
+  }
+  set before [dict create]
+  unset_case_analysis $scan_enable
+  dict for {name entry} $candidates {
+    lassign $entry driver master new cone
+    dict set before $name hold [cone_slack $cone slack_min]
+  }
+  set_case_analysis 0 $scan_enable
+  dict for {name entry} $candidates {
+    lassign $entry driver master new cone
+    dict set before $name setup [cone_slack $cone slack_max]
+  }
+  dict for {name entry} $candidates {
+    lassign $entry driver master new cone
+    replace_cell [sta_name $driver] $new
+  }
+  set undo {}
+  set reasons [dict create setup 0 slew 0 hold 0]
+  dict for {name entry} $candidates {
+    lassign $entry driver master new cone
+    set setup [cone_slack $cone slack_max]
+    if {$setup <= [dict get $before $name setup]} {
+      lappend undo $name
+      dict incr reasons setup
+    } elseif {[sink_slew $driver] > $eco_clock_slew} {
+      lappend undo $name
+      dict incr reasons slew
+    }
+  }
+  unset_case_analysis $scan_enable
+  dict for {name entry} $candidates {
+    lassign $entry driver master new cone
+    set hold [cone_slack $cone slack_min]
+    if {$name ni $undo && $hold < $eco_register_hold_margin && $hold < [dict get $before $name hold]} {
+      lappend undo $name
+      dict incr reasons hold
+    }
+  }
+  set_case_analysis 0 $scan_enable
+  foreach name $undo {
+    lassign [dict get $candidates $name] driver master
+    replace_cell [sta_name $driver] $master
+  }
+  dict for {name entry} $candidates {
+    if {$name ni $undo} {
+      if {![dict exists $skew_kept $name]} {
+        dict set skew_kept $name [list [lindex $entry 1] [lindex $entry 2]]
+      } else {
+        dict set skew_kept $name [list [lindex [dict get $skew_kept $name] 0] [lindex $entry 2]]
+      }
+    }
+  }
+  lassign [setup_figures] wns tns
+  puts [format "eco: clock round %d, %d clock buffers tried, %d kept (undone for setup %d, slew %d, hold %d; %d over port registers), setup WNS %.1f ps, TNS %.1f ps" \
+    $round [dict size $candidates] [expr {[dict size $candidates] - [llength $undo]}] \
+    [dict get $reasons setup] [dict get $reasons slew] [dict get $reasons hold] $skipped_port $wns $tns]
+}
+
+# The step as a whole must gain, or it is undone
+lassign [setup_figures] wns_skew tns_skew
+if {$wns_skew < $wns_skew_before || $tns_skew < $tns_skew_before || [slew_violations] > $slew_skew_before} {
+  puts [format "eco: clock step undone, setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps" \
+    $wns_skew_before $wns_skew $tns_skew_before $tns_skew]
+  dict for {name cells} $skew_kept {
+    replace_cell [sta_name [$block findInst $name]] [lindex $cells 0]
+  }
+  set skew_kept [dict create]
+}
+dict for {name cells} $skew_kept {
+  puts "eco: clock buffer $name from [lindex $cells 0] to [lindex $cells 1]"
+  if {[string match *_SL [lindex $cells 0]]} {
+    incr slvt_count -1
+  }
+}
+
 # SLEW ON ROUTED WIRES
 # A pin over the slew limit on extracted wires gets the SLVT cell of the same footprint for its net's
 # driver, the one lever that moves no wire. On the third closure run's database this took the misses
@@ -236,8 +503,8 @@ puts [format "eco: slew, %d violations, %d drivers to SLVT, %d undone for hold, 
 
 lassign [setup_figures] wns_after tns_after
 set slew_after [slew_violations]
-puts [format "eco: after, setup WNS %.1f ps, TNS %.1f ps, %d slew violations, SLVT %d of %d logic instances (%d swapped, %d undone)" \
-  $wns_after $tns_after $slew_after $slvt_count $logic_count $swapped_total $undone_total]
+puts [format "eco: after, setup WNS %.1f ps, TNS %.1f ps, %d slew violations, SLVT %d of %d logic instances (%d swapped, %d undone), %d clock buffers slower" \
+  $wns_after $tns_after $slew_after $slvt_count $logic_count $swapped_total $undone_total [dict size $skew_kept]]
 if {$slew_after > $slew_before} {
   stage_error "eco: the swaps raised the slew violations from $slew_before to $slew_after"
 }

@@ -236,3 +236,11 @@ Runs
      - 0
      - 0
      - 36,936 design area after global routing
+   * - ECO clock step and port-aware hold guard, trials on the fourth closure run's routed database (eco-clock-arrival)
+     - ECO, final stage and sign-off's slack, clocks and electrical checks
+     - -6.2 (4 endpoints, trial B)
+     - -0.016
+     - passes, worst +3.1 ps at FF
+     - not rerun
+     - not rerun
+     - unchanged (threshold swaps only)
