@@ -76,7 +76,7 @@ was stopped before its clock step, to keep memory for the fifth closure run's de
      - setup -6.21 ps on 4 endpoints (-15.87 ps in all); hold passes at every corner; slew unchanged
    * - C: as B, register margin in every swap's hold guard
      - after the ten swap rounds -17.0 ps, -55.0 ps (B: -17.0 ps, -73.0 ps); 2,613 swaps in round 0 with 25 undone
-       for hold (B: 2,106 with 532 undone); round 0 took 17 minutes against one
+       for hold (B: 2,106 with 532 undone); round 0 took 17 minutes at three threads
      - not run
 
 In B the misses left are the SRAM input ``g_ingress[2].u_ingress.u_sram_low.macro/wd_in[124]`` (-6.21 ps, from
@@ -85,7 +85,12 @@ In B the misses left are the SRAM input ``g_ingress[2].u_ingress.u_sram_low.macr
 were undone for slew (a branch buffer with sixteen leaves) or for hold. The stage's own setup figures equal
 sign-off's to 0.01 ps in both trials that sign-off read.
 
-C is the stage as committed; the fifth closure run is its first complete run.
+C is the stage as committed. Its first complete run is the fifth closure run (run record "Fifth closure run,
+release 1.0"), on another routed database of the same RTL: the swap rounds took setup from -73.2 ps to -30.4 ps
+(-675 ps in all) with 2,759 swaps and 22 undone for hold, and the clock step slowed 75 clock buffers, to -26.8 ps
+(-96.6 ps in all). The first swap round took 33 minutes at two threads, and the whole stage 61 minutes against 18
+in the fourth closure run; the port-path hold query that the guard makes for each swap below 15 ps is the work
+added to the swap rounds, and its time was not measured apart.
 
 What failed or was not checked
 ------------------------------

@@ -244,3 +244,11 @@ Runs
      - not rerun
      - not rerun
      - unchanged (threshold swaps only)
+   * - fifth closure run, make signoff with the scripts of commit 9ce3b9c, release 1.0 (route-closure-5)
+     - whole sign-off, SIGNOFF OPEN
+     - -26.8 (14 endpoints)
+     - -0.097
+     - passes, worst +2.9 ps at FF; 3,928 hold buffers at global routing
+     - 0
+     - 0
+     - unchanged placement flow; 93,064 routed logic instances
