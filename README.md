@@ -131,13 +131,14 @@ Open, each with its figure in `signoff/pending` or above:
   and the placement after it (placed WNS -73.7 ps against -20.6 ps), so the flow's results follow the RTL's text.
 - Detailed routing peaked at 43.8 GB on the 47 GB machine in the fourth and fifth closure runs (45.1 GB in the
   third).
-- Release 1.0 (section below).
 
 ## Release
 
-Release 1.0 is declared on commit 9ce3b9c, tagged `v1.0`: its clean `make signoff` is the fifth closure run (run
-record "Fifth closure run, release 1.0"), from which every routed and sign-off figure in this README and in the
-integration notes comes. Its `signoff` verdict is SIGNOFF OPEN, not PASS: setup at SS and the slew limit stay open
+Release 1.0 is declared on commit 9ce3b9c, tagged `v1.0`. Its `make signoff` is the fifth closure run (run record
+"Fifth closure run, release 1.0"), from an empty build folder in a clone of 88f7336 into which d7c9856 and 9ce3b9c were
+pulled before the stages that read them, so every stage ran the scripts of 9ce3b9c; a run from a clean checkout of
+9ce3b9c itself has not been made. Every routed and sign-off figure in this README and in the
+integration notes comes from that run. Its `signoff` verdict is SIGNOFF OPEN, not PASS: setup at SS and the slew limit stay open
 on their pending rows, with the figures above, and `signoff`'s own release bar, which allows nothing open, is not
 met. The commits after 9ce3b9c change documents and the pending rows' wording only.
 
