@@ -48,6 +48,101 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# SCAN ENABLE NETS
+# Scan enable is held at 0 in function mode and has 10 ns in shift mode, so a buffer on its nets costs
+# no timing. The copied clock gates of a gearbox keep one scan enable net across their register
+# groups: in the fifth closure run one such net, 31 gate enables over 35 x 61 um, read 0.321 ns at its
+# far pins at SS against 0.022 ns at its driver, all of it wire, once detailed routing had taken it
+# round the hold buffer SRAM column (run record "Fifth closure run, release 1.0"). A net of at least
+# scan_split_loads loads over more than scan_split_span um of half perimeter is cut by location into
+# groups of at most scan_split_group, and each group gets a buffer at its centre. Settings of this
+# stage only.
+set scan_split_loads 16
+set scan_split_span 80.0
+set scan_split_group 16
+
+# Halves the loads along their longer side until each part is small enough
+proc load_groups {loads} {
+  global scan_split_group
+  set done {}
+  set todo [list $loads]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo part]
+    if {[llength $part] <= $scan_split_group} {
+      lappend done $part
+      continue
+    }
+    set xs [lmap load $part {lindex $load 1}]
+    set ys [lmap load $part {lindex $load 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set part [lsort -real -index [expr {$wide ? 1 : 2}] $part]
+    set cut [expr {[llength $part] / 2}]
+    lappend todo [lrange $part 0 [expr {$cut - 1}]] [lrange $part $cut end]
+  }
+  return $done
+}
+
+proc split_scan_enable_nets {} {
+  global scan_split_loads scan_split_span scan_enable_buffer
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  set nets [dict create]
+  foreach pin [get_fanout -from $scan_enable -flat -trace_arcs timing] {
+    if {[catch {get_property $pin direction} direction] || $direction ne "input"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && $net ne "NULL" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set_case_analysis 0 $scan_enable
+  if {[dict size $nets] == 0} {
+    stage_error "no scan enable net found from scan_en"
+  }
+  set split 0
+  set buffers 0
+  dict for {name net} $nets {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend loads [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    if {[llength $loads] < $scan_split_loads} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $scan_split_span} {
+      continue
+    }
+    incr split
+    foreach group [load_groups $loads] {
+      set count [llength $group]
+      set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / $count}]
+      set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / $count}]
+      insert_buffer -buffer_cell $scan_enable_buffer -load_pins [lmap load $group {lindex $load 0}] \
+        -location [list $x $y] -buffer_name scan_enable_split -net_name scan_enable_split
+      incr buffers
+    }
+  }
+  puts "scan enable nets: $split of [dict size $nets] cut into $buffers groups with a buffer each"
+}
+
+split_scan_enable_nets
+detailed_placement
+check_placement
+
 # GLOBAL ROUTE
 # The router only warns about the overflow its iterations leave (GRT-0115), so any cell with overflow
 # in its congestion report stops the stage.
