@@ -11,7 +11,7 @@ FLOW_VT := RVT LVT SLVT
 OPENROAD := openroad -exit -no_init -no_splash
 SHELL := /bin/bash
 
-# Only placement runs on all THREADS, and the other stages share the machine
+# Placement, the tree, routing and the ECO run on all THREADS; the lighter stages share the machine
 LIGHT_THREADS := $(if $(filter 1,$(THREADS)),1,2)
 
 .DELETE_ON_ERROR:
@@ -153,7 +153,7 @@ $(OUT)/eco.hash: $(OUT)/5_5_detail_route.odb FORCE
 
 $(OUT)/5_6_eco.odb: $(OUT)/eco.hash
 	$(call run_stage,flow/eco_extract.tcl,5_6_eco_extract,$(LIGHT_THREADS))
-	$(call run_stage,flow/eco.tcl,5_6_eco,$(LIGHT_THREADS))
+	$(call run_stage,flow/eco.tcl,5_6_eco,$(THREADS))
 	rm -f $(OUT)/5_6_eco_named.odb $(OUT)/5_6_eco.spef
 
 final: $(OUT)/6_final.odb

@@ -19,9 +19,14 @@ set eco_register_hold_margin $eco_setup_margin
 # Percent of logic instances, against the cell-list check's cap of 25
 set eco_slvt_share 20.0
 set eco_rounds 10
-# Rounds of the clock arrival step; ps of clock-pin slew at any corner, against sign-off's 60 at TT
-set eco_skew_rounds 4
+# Rounds of the clock arrival step; ps of clock-pin slew at the corner that sign-off limits it at (60 ps
+# at TT)
+set eco_skew_rounds 8
 set eco_clock_slew 55.0
+set eco_clock_slew_corner typical
+# ps from the mean arrival of its clock that a port register may reach when its branch is slowed,
+# against sign-off's budget of 47.15 (5% of the period)
+set eco_port_skew 37.0
 
 read_corner_libraries $eco_corners
 read_db $build_dir/5_6_eco_named.odb
@@ -91,8 +96,25 @@ proc slew_violations {} {
   return [sta::max_slew_violation_count]
 }
 
-# Worst hold slack through an instance's pins on paths from input ports, with scan_en free
+# Worst hold slack through an instance's pins on paths from input ports, with scan_en free. An
+# instance outside every port's fan-out has none. One that only scan_en reaches sees port paths on
+# exactly the pins that scan_en's fan-out holds, so those pins' own hold slack is the answer; the rest
+# are asked path by path.
 proc port_hold_slack {inst_name} {
+  global port_cone_cells scan_enable_pins
+  if {![dict exists $port_cone_cells $inst_name]} {
+    set worst 1e30
+    foreach pin [get_pins -quiet $inst_name/*] {
+      if {![dict exists $scan_enable_pins [get_full_name $pin]]} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
   set worst 1e30
   foreach path [find_timing_paths -from [all_inputs -no_clocks] -through [get_pins -quiet $inst_name/*] \
                   -path_delay min -group_path_count 1 -endpoint_path_count 1] {
@@ -138,6 +160,25 @@ puts [format "eco: before, setup WNS %.1f ps, TNS %.1f ps, %d slew violations, S
   $wns_before $tns_before $slew_before $slvt_count $logic_count]
 
 set scan_enable [get_ports scan_en]
+
+# Port fan-out, read once with scan_en free: the cells that the other input ports reach, and the
+# pins that scan_en reaches
+unset_case_analysis $scan_enable
+set port_cone_cells [dict create]
+set other_inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] $scan_enable]
+foreach cell [get_fanout -from $other_inputs -flat -only_cells -trace_arcs timing] {
+  dict set port_cone_cells [get_full_name $cell] 1
+}
+set scan_enable_pins [dict create]
+foreach pin [get_fanout -from $scan_enable -flat -trace_arcs timing] {
+  dict set scan_enable_pins [get_full_name $pin] 1
+}
+set_case_analysis 0 $scan_enable
+if {[dict size $port_cone_cells] == 0 || [dict size $scan_enable_pins] == 0} {
+  stage_error "eco: no port fan-out read ([dict size $port_cone_cells] cells, [dict size $scan_enable_pins] scan_en pins)"
+}
+puts "eco: port fan-out, [dict size $port_cone_cells] cells from data and reset ports, [dict size $scan_enable_pins] pins from scan_en"
+
 set kept [dict create]
 set swapped_total 0
 set undone_total 0
@@ -198,9 +239,10 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 # clock buffer that drives the capture pin takes the RVT cell of its footprint, then the LVT one,
 # which delays that branch and moves no wire; a branch whose buffer has both climbs to the buffer
 # above. A swap is kept if the worst setup slack through the instances below the buffer rises,
-# their hold stays above the register margin or rises, the buffer's sinks keep their clock slew,
-# and no register on a port path hangs below it, since the port budgets count from the mean
-# arrival and the hold margin of port paths is larger.
+# their hold stays above the register margin or rises, and the buffer's sinks keep their clock slew.
+# The port budgets count from the mean arrival, so a register on a port path below the buffer must
+# stay within eco_port_skew of its clock's mean at every corner (or come nearer to it), and its own
+# hold must keep the port margin (or rise).
 proc clock_input {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -264,16 +306,64 @@ proc cone_slack {insts property} {
   return $worst
 }
 
+# Worst slew at the sinks of a clock cell at the clock slew corner, in ps
 proc sink_slew {inst} {
+  global eco_clock_slew_corner
+  set scenes [sta::find_scenes $eco_clock_slew_corner]
+  if {[llength $scenes] == 0} {
+    stage_error "eco: no corner $eco_clock_slew_corner for the clock slew guard"
+  }
   set worst 0.0
   foreach pin [get_pins -quiet [sta_name $inst]/*] {
     if {[get_property $pin direction] ne "output"} {
       continue
     }
     foreach sink [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
-      set slew [get_property $sink slew_max]
-      if {$slew ne "" && $slew > $worst} {
-        set worst $slew
+      set vertex [lindex [$sink vertices] 0]
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [string trim [$vertex slew_scenes_string $edge $scenes max 0 4]])}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Clock arrival of one register by clock and corner, the mean of its early and late arrival
+proc register_latency {inst} {
+  sta::worst_slack_cmd max
+  set times [dict create]
+  global register_clock_pins
+  foreach pin [get_pins -quiet [sta_name $inst]/*] {
+    if {![dict exists $register_clock_pins [get_full_name $pin]]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
+          dict lappend times [list $clock $corner] [sta::time_sta_ui [$path arrival]]
+        }
+      }
+      $paths finish
+    }
+  }
+  set latency [dict create]
+  dict for {key values} $times {
+    dict set latency $key [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  }
+  return $latency
+}
+
+# Worst distance of the registers' arrivals from their clock's mean, in ps
+proc port_skew {insts} {
+  global clock_means
+  set worst 0.0
+  foreach inst $insts {
+    dict for {key value} [register_latency $inst] {
+      if {[dict exists $clock_means $key]} {
+        set worst [expr {max($worst, abs($value - [dict get $clock_means $key]))}]
       }
     }
   }
@@ -305,15 +395,40 @@ set_case_analysis 0 $scan_enable
 if {[dict size $port_registers] == 0} {
   stage_error "eco: no register found on a port path"
 }
-puts "eco: [dict size $port_registers] registers on port paths keep their clock"
+puts "eco: [dict size $port_registers] registers on port paths"
+
+# Mean arrival of each clock at each corner over all its registers, as the port budgets count it
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+set sums [dict create]
+dict for {inst entry} [register_latencies] {
+  dict for {clock corners} $entry {
+    dict for {corner value} $corners {
+      dict lappend sums [list $clock $corner] $value
+    }
+  }
+}
+set clock_means [dict create]
+dict for {key values} $sums {
+  dict set clock_means $key [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+if {[dict size $clock_means] == 0} {
+  stage_error "eco: no clock arrival read at the registers"
+}
+dict for {key value} $clock_means {
+  puts [format "eco: mean arrival of %s at %s %.1f ps" {*}$key $value]
+}
 
 lassign [setup_figures] wns_skew_before tns_skew_before
 set slew_skew_before [slew_violations]
 set skew_tried [dict create]
 set skew_kept [dict create]
+set skew_undone [dict create]
 for {set round 0} {$round < $eco_skew_rounds} {incr round} {
   set candidates [dict create]
-  set skipped_port 0
+  set with_port 0
   foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                   -slack_max $eco_setup_margin] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
@@ -346,31 +461,34 @@ for {set round 0} {$round < $eco_skew_rounds} {incr round} {
       continue
     }
     set cone [clock_cone $driver]
-    set on_port 0
+    set on_port {}
     foreach sink $cone {
       if {[dict exists $port_registers [$sink getName]]} {
-        set on_port 1
-        break
+        lappend on_port $sink
       }
     }
     dict set skew_tried [$driver getName] $next 1
-    if {$on_port} {
-      incr skipped_port
-      continue
+    if {[llength $on_port] > 0} {
+      incr with_port
     }
-    dict set candidates [$driver getName] [list $driver $master ${stem}_$next $cone]
+    dict set candidates [$driver getName] [list $driver $master ${stem}_$next $cone $on_port]
   }
   if {[dict size $candidates] == 0} {
-    puts "eco: clock round $round, no clock buffer left to try ($skipped_port over port registers)"
+    puts "eco: clock round $round, no clock buffer left to try"
     break
   }
   set before [dict create]
   unset_case_analysis $scan_enable
   dict for {name entry} $candidates {
-    lassign $entry driver master new cone
+    lassign $entry driver master new cone on_port
     dict set before $name hold [cone_slack $cone slack_min]
+    dict set before $name port_hold [cone_slack $on_port slack_min]
   }
   set_case_analysis 0 $scan_enable
+  dict for {name entry} $candidates {
+    lassign $entry driver master new cone on_port
+    dict set before $name port_skew [port_skew $on_port]
+  }
   dict for {name entry} $candidates {
     lassign $entry driver master new cone
     dict set before $name setup [cone_slack $cone slack_max]
@@ -380,25 +498,38 @@ for {set round 0} {$round < $eco_skew_rounds} {incr round} {
     replace_cell [sta_name $driver] $new
   }
   set undo {}
-  set reasons [dict create setup 0 slew 0 hold 0]
+  set reasons [dict create setup 0 slew 0 hold 0 port 0]
   dict for {name entry} $candidates {
-    lassign $entry driver master new cone
+    lassign $entry driver master new cone on_port
     set setup [cone_slack $cone slack_max]
+    set skew [port_skew $on_port]
     if {$setup <= [dict get $before $name setup]} {
       lappend undo $name
       dict incr reasons setup
+      dict lappend skew_undone $name "$new setup"
     } elseif {[sink_slew $driver] > $eco_clock_slew} {
       lappend undo $name
       dict incr reasons slew
+      dict lappend skew_undone $name "$new slew"
+    } elseif {$skew > $eco_port_skew && $skew > [dict get $before $name port_skew]} {
+      lappend undo $name
+      dict incr reasons port
+      dict lappend skew_undone $name "$new port skew"
     }
   }
   unset_case_analysis $scan_enable
   dict for {name entry} $candidates {
-    lassign $entry driver master new cone
+    lassign $entry driver master new cone on_port
+    if {$name in $undo} {
+      continue
+    }
     set hold [cone_slack $cone slack_min]
-    if {$name ni $undo && $hold < $eco_register_hold_margin && $hold < [dict get $before $name hold]} {
+    set port_hold [cone_slack $on_port slack_min]
+    if {($hold < $eco_register_hold_margin && $hold < [dict get $before $name hold]) || \
+        ($port_hold < $eco_hold_margin && $port_hold < [dict get $before $name port_hold])} {
       lappend undo $name
       dict incr reasons hold
+      dict lappend skew_undone $name "$new hold"
     }
   }
   set_case_analysis 0 $scan_enable
@@ -416,9 +547,9 @@ for {set round 0} {$round < $eco_skew_rounds} {incr round} {
     }
   }
   lassign [setup_figures] wns tns
-  puts [format "eco: clock round %d, %d clock buffers tried, %d kept (undone for setup %d, slew %d, hold %d; %d over port registers), setup WNS %.1f ps, TNS %.1f ps" \
-    $round [dict size $candidates] [expr {[dict size $candidates] - [llength $undo]}] \
-    [dict get $reasons setup] [dict get $reasons slew] [dict get $reasons hold] $skipped_port $wns $tns]
+  puts [format "eco: clock round %d, %d clock buffers tried (%d over port registers), %d kept (undone for setup %d, slew %d, port skew %d, hold %d), setup WNS %.1f ps, TNS %.1f ps" \
+    $round [dict size $candidates] $with_port [expr {[dict size $candidates] - [llength $undo]}] \
+    [dict get $reasons setup] [dict get $reasons slew] [dict get $reasons port] [dict get $reasons hold] $wns $tns]
 }
 
 # The step as a whole must gain, or it is undone
@@ -436,6 +567,23 @@ dict for {name cells} $skew_kept {
   if {[string match *_SL [lindex $cells 0]]} {
     incr slvt_count -1
   }
+}
+# Each capture still short of the margin, with the clock buffers above it and what undid their swaps
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+                -slack_max $eco_setup_margin] {
+  set endpoint [get_property $path endpoint]
+  set inst [expr {[get_property $endpoint is_port] ? "NULL" : [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]}]
+  set chain {}
+  set clock_pin [expr {$inst eq "NULL" ? "" : [clock_input $inst]}]
+  set driver [expr {$clock_pin eq "" ? "" : [net_driver [$clock_pin getNet]]}]
+  while {$driver ne "" && [llength $chain] < 6} {
+    set undone [expr {[dict exists $skew_undone [$driver getName]] ? [dict get $skew_undone [$driver getName]] : {}}]
+    lappend chain "[$driver getName] [[$driver getMaster] getName] undone: [join $undone {, }]"
+    set clock_pin [clock_input $driver]
+    set driver [expr {$clock_pin eq "" ? "" : [net_driver [$clock_pin getNet]]}]
+  }
+  puts [format "eco: still short %.1f ps at %s, clocked through %s" [get_property $path slack] \
+    [get_full_name $endpoint] [join $chain "; "]]
 }
 
 # SLEW ON ROUTED WIRES

@@ -252,3 +252,11 @@ Runs
      - 0
      - 0
      - unchanged placement flow; 93,064 routed logic instances
+   * - ECO port fan-out read once and clock step over port registers, trial on the fifth closure run's routed database (eco-port-registers)
+     - ECO, final stage and sign-off's slack and electrical checks
+     - -15.4 (8 endpoints)
+     - -0.046
+     - passes
+     - not rerun
+     - not rerun
+     - unchanged (threshold swaps only)
