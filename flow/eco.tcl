@@ -238,7 +238,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 # gates and hold buffer SRAM inputs, clocked up to 114 ps before their launching register. The
 # clock buffer that drives the capture pin takes the RVT cell of its footprint, then the LVT one,
 # which delays that branch and moves no wire; a branch whose buffer has both climbs to the buffer
-# above. A swap is kept if the worst setup slack through the instances below the buffer rises,
+# above, and a capture clocked straight from a clock gate starts at the buffer above the gate. A swap is kept if the worst setup slack through the instances below the buffer rises,
 # their hold stays above the register margin or rises, and the buffer's sinks keep their clock slew.
 # The port budgets count from the mean arrival, so a register on a port path below the buffer must
 # stay within eco_port_skew of its clock's mean at every corner (or come nearer to it), and its own
@@ -439,6 +439,12 @@ for {set round 0} {$round < $eco_skew_rounds} {incr round} {
     set driver [expr {$clock_pin eq "" ? "" : [net_driver [$clock_pin getNet]]}]
     while {$driver ne ""} {
       set master [[$driver getMaster] getName]
+      # A clock gate keeps its cell, and the climb goes on to the buffer above it
+      if {[string match ICG* $master]} {
+        set clock_pin [clock_input $driver]
+        set driver [expr {$clock_pin eq "" ? "" : [net_driver [$clock_pin getNet]]}]
+        continue
+      }
       if {![regexp {^(BUF\w*_ASAP7_75t)_(SL|L|R)$} $master -> stem vt]} {
         set driver ""
         break
