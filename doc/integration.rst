@@ -6,12 +6,11 @@ The DPU carries two instances of ``contrail_pss``, one for each 400 GbE port. Ea
 AXI4-Lite port, both clocks, both resets and the scan pins on the south edge. The behaviour at the ports is given in
 the interface specification.
 
-This is release 1.0 of the block. Its sign-off ends SIGNOFF OPEN, not PASS: setup at SS and the slew limit on one
-scan enable net stay open (see Open items). The figures in these notes come from the fifth closure run, ``make
-signoff`` on a clean clone with the scripts of commit 9ce3b9c, recorded in "Fifth closure run, release 1.0". That run
-built the block from synthesis to GDS on the present RTL, wrote the views from its final database and ran
-``signoff`` in both modes at every corner. The project's own checks that followed, the views check among them, all
-passed.
+This is release 1.1 of the block. Its sign-off ends SIGNOFF PASS in both modes at SS, TT and FF. The figures in these
+notes come from the sixth closure run, ``make signoff`` on a clean clone with the scripts of commit 47db4d9, recorded
+in "Sixth closure run". That run built the block from synthesis to GDS on the present RTL, wrote the views from its
+final database and ran ``signoff`` in both modes at every corner. The project's own checks that followed, the views
+check among them, all passed.
 
 Pins
 ----
@@ -75,7 +74,7 @@ balances the path from the divider register to the ``axil_clk`` pin against the 
 instance.
 
 The clock trees of the block start at the pins. The table gives their insertion delay as the midpoint of early and
-late arrival at each register clock pin, from the clock report of the final stage of the fifth closure run on
+late arrival at each register clock pin, from the clock report of the final stage of the sixth closure run on
 extracted wires.
 
 .. list-table::
@@ -87,31 +86,32 @@ extracted wires.
      - ``axil_clk`` registers, mean (ps)
      - ``clk`` in the Liberty view, min / max clock tree path (ps)
    * - SS
-     - 348.4 / 384.9 / 442.8
-     - 384.9
-     - 400.9
-     - 328.6 / 437.9
+     - 357.7 / 388.5 / 430.4
+     - 388.7
+     - 405.0
+     - 337.8 / 421.2
    * - TT
-     - 277.6 / 308.8 / 357.5
-     - 308.6
-     - 308.1
-     - 264.0 / 355.4
+     - 286.0 / 313.2 / 351.7
+     - 312.6
+     - 312.2
+     - 272.3 / 348.6
    * - FF
-     - 239.3 / 268.2 / 310.0
-     - 267.6
-     - 257.1
-     - 229.3 / 309.4
+     - 247.8 / 273.1 / 312.1
+     - 271.7
+     - 261.4
+     - 237.7 / 311.0
 
 The port budgets count from the mean clock arrival at the block registers, not from the pin. The top treats both clock
-pins as sinks with the insertion delay of the ``clk`` mean (384.9 ps after the pin at SS, 308.8 ps at TT and 268.2 ps
+pins as sinks with the insertion delay of the ``clk`` mean (388.5 ps after the pin at SS, 313.2 ps at TT and 273.1 ps
 at FF), which keeps the pins aligned. The top registers that exchange data with the block are then clocked together
 with the ``clk`` registers of the block. A difference moves time between the block budgets and the top paths, and
 when the block registers are late, the outputs lose what the inputs gain. The ``axil_clk`` registers are reached
-16.0 ps after the ``clk`` registers at SS, 0.7 ps before at TT and 11.0 ps before at FF, and the AXI4-Lite budgets count
+16.5 ps after the ``clk`` registers at SS, 0.9 ps before at TT and 11.8 ps before at FF, and the AXI4-Lite budgets count
 from their own mean. The top paths to the AXI4-Lite inputs therefore gain or lose that much of their budget, and the
 paths from the AXI4-Lite outputs the opposite.
 
-At SS the port registers lie within 32.4 ps of the ``clk`` mean and within 33.2 ps of the ``axil_clk`` mean. The
+The port registers lie within 37.6 ps of the ``clk`` mean (36.8 ps at SS, 37.6 ps at FF) and within 30.2 ps of the
+``axil_clk`` mean. The
 Liberty views carry the range of each clock pin, without derate, as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs.
 
@@ -161,9 +161,10 @@ after the arrival (943 - 470 ps, less 28 ps of setup uncertainty). The budgets a
 each input, the clocks included, and 5 fF on each output. The top keeps to that driver and load at the pins, or times
 the difference flat.
 
-In the sign-off of the fifth closure run, the budgets held in hold at every corner and in setup at TT and FF, in
-both modes. At SS in function mode 14 endpoints miss setup by up to 26.8 ps; all are clock-gate enables inside the
-gearboxes, and no port path is among them. The tightest port slacks of this run were not read out of its reports.
+In the sign-off of the sixth closure run, the budgets held in setup and hold at every corner in both modes. The
+tightest output paths kept +43.6 ps of setup at SS (to ``scan_out[3]``) and +49.8 ps of hold at FF (from
+``s_axil_wready``'s register); the tightest input paths were not read out of the reports apart from the whole
+block's worst, +5.4 ps of setup at SS and +1.3 ps of hold at FF, neither of which starts at a port.
 
 Resets
 ------
@@ -252,7 +253,7 @@ against the bump grid of the DPU still needs the drop to be run again at the rea
 
    * - Rail
      - Limit
-     - Fifth closure run
+     - Sixth closure run
      - Worst point
    * - ``VDD``
      - 3%
@@ -260,7 +261,7 @@ against the bump grid of the DPU still needs the drop to be run again at the rea
      - ``sram_clock_buffer_5`` at (69.0, 135.3) um
    * - ``VSS``
      - 3%
-     - 2.40% (16.8 mV)
+     - 2.63% (18.4 mV)
      - ``wire3328`` at (34.1, 233.3) um
 
 The drop is static, at TT and 0.70 V, on the workload power with ideal supplies at the feed points. The share of the
@@ -276,11 +277,11 @@ Power
    * - Part, workload run at TT in function
      - Power
    * - whole block
-     - 121.3 mW
+     - 121.7 mW
    * - SRAM macros (estimate)
      - 80.1 mW
    * - clock network
-     - 14.4 mW
+     - 14.8 mW
    * - leakage
      - 2.0 mW
 
@@ -314,7 +315,7 @@ Scan
 Sixteen chains of SDFH flops run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 shift on ``clk`` and chain 15
 on ``axil_clk``, and no chain crosses between clocks. The SDFH cell has only an inverted output. Each flop therefore
 inverts, and a chain of odd length delivers its data inverted. The SRAMs are on no chain. The lengths below come from
-the shift simulation of the routed netlist in the fifth closure run (``make scan-sim``), which passed on all chains.
+the shift simulation of the routed netlist in the sixth closure run (``make scan-sim``), which passed on all chains.
 
 .. list-table::
    :header-rows: 1
@@ -404,14 +405,14 @@ out what the top applies itself:
      - Port slack taken by the block's derates
      - Early clock-to-output late by up to
    * - SS
-     - 20.0 to 44.4 ps
-     - 25.8 ps
+     - 20.2 to 44.9 ps
+     - 26.8 ps
    * - TT
-     - 15.9 to 31.8 ps
-     - 19.2 ps
+     - 16.0 to 32.0 ps
+     - 20.3 ps
    * - FF
-     - 13.0 to 25.0 ps
-     - 15.5 ps
+     - 13.1 to 24.8 ps
+     - 16.4 ps
 
 The figures are from the views check below. A view written with several corners loaded gets the slow-corner
 clock-to-output at all corners, which is why each view is written in a separate session.
@@ -442,7 +443,7 @@ project. It fails on a missing file, on a line that it cannot read and on any it
    * - output hold (the early clock-to-output)
      - 30 ps
 
-On the views of the fifth closure run, the check passed at all corners. The largest differences, view minus netlist, are
+On the views of the sixth closure run, the check passed at all corners. The largest differences, view minus netlist, are
 these.
 
 .. list-table::
@@ -454,38 +455,34 @@ these.
      - Output setup
      - Output hold
    * - SS
-     - +2.2 ps
-     - +3.7 ps
+     - +2.3 ps
+     - +3.6 ps
      - +6.8 ps
-     - +25.8 ps
+     - +26.8 ps
    * - TT
-     - +2.1 ps
+     - +1.9 ps
      - +2.2 ps
      - +4.3 ps
-     - +19.2 ps
+     - +20.3 ps
    * - FF
-     - +1.4 ps
+     - +1.2 ps
      - +1.3 ps
-     - +2.8 ps
-     - +15.5 ps
+     - +2.9 ps
+     - +16.4 ps
 
 ``make signoff`` also writes a fast-corner view with the slow corner loaded beside it, and the check must fail on
-it. In the fifth closure run the check rejected it.
+it. In the sixth closure run the check rejected it.
 
 Open items
 ----------
 
-The misses of the fifth closure run stand in the pending rows of the sign-off configuration.
-
-- Setup misses by 26.8 ps at SS in function mode on 14 of 52,264 endpoints (96.6 ps in all), all clock-gate enables
-  inside the gearboxes, so the block does not yet run at 943 ps at SS. No port path is among them, and setup passes at
-  TT and FF and in shift mode.
-- Two pins exceed the 0.32 ns slew limit at SS (worst 0.321 ns), one at TT and five at FF (up to 0.326 ns), all scan
-  enable pins of the clock gates at pipe 1's head. None is a port.
+Nothing of the block's sign-off is open: the pending list of the sign-off configuration is empty. Setup at SS holds
+by 5.4 ps and hold at FF by 1.3 ps, and routed results differ from run to run with the same scripts, so a rebuild of
+the block may land on either side of these margins.
 
 The other open items of the block change nothing at its ports. The flow's port constraints pick their reference
 register differently from sign-off, which moves only the estimates of the flow stages, and two mutants survive in the
-end-marker path, neither of which changes a port. The views above are those of release 1.0, from the fifth closure
+end-marker path, neither of which changes a port. The views above are those of release 1.1, from the sixth closure
 run.
 
 The two constraint files of the views have not yet been read by a ``signoff`` run, and no flat timing of the DPU

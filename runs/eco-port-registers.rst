@@ -106,6 +106,17 @@ buffer more in round 2 (slew undid 8 and 6 buffers in rounds 1 and 2 against 9 a
 stopped it after round 2 when the sixth closure run's detailed routing grew. The committed stage reads the guard
 at TT.
 
+In the sixth closure run
+------------------------
+
+The sixth closure run (run record "Sixth closure run") ran this stage on its own routed database at eight threads.
+The swap rounds left -5.6 ps on one endpoint, ``g_ingress[0].u_ingress.head_data[504]``, whose register is
+clocked straight from pipe 0's head gate. The step's climb began at the driver of the capture's clock pin, found a
+clock gate there and stopped, so no buffer was tried; its log line named the gate and the buffers above it, none
+tried. The climb now passes a clock gate, which keeps its cell, and starts at the buffer above it (commit
+a9dd9fd). With that the step slowed 9 buffers, ``clkbuf_leaf_358_clk`` above the head gate among them, and the
+stage ended at +5.4 ps with no endpoint short.
+
 What failed or was not checked
 ------------------------------
 

@@ -260,3 +260,19 @@ Runs
      - not rerun
      - not rerun
      - unchanged (threshold swaps only)
+   * - scan enable nets cut at global routing; a buffer with incremental routing on the routed database, probe (scan-enable-split)
+     - global routing (the cut); detailed routing of the probe stopped by the memory watchdog
+     - not rerun
+     - not rerun
+     - not rerun
+     - 0
+     - not run
+     - 312 BUFx4 added on the fifth closure run's tree database
+   * - sixth closure run, make signoff with the scripts of commit 47db4d9, release 1.1 (route-closure-6)
+     - whole sign-off, SIGNOFF PASS
+     - +5.4
+     - 0
+     - passes, worst +1.3 ps at FF; 3,537 hold buffers at global routing
+     - 0
+     - 0
+     - 16,597.6 cell area; 92,687 routed logic instances
