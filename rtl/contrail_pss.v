@@ -84,6 +84,7 @@ module contrail_pss #(
   wire [31:0] d0_age;
   wire [3:0] d1_valid;
   wire [3:0] d1_barrier;
+  wire [3:0] barrier_entering;
   wire [63:0] d1_far;
   wire [31:0] d1_version;
   wire [3:0] desc_pop;
@@ -252,6 +253,7 @@ module contrail_pss #(
         .d0_age        (d0_age[pipe*8 +: 8]),
         .d1_valid      (d1_valid[pipe]),
         .d1_barrier    (d1_barrier[pipe]),
+        .barrier_entering (barrier_entering[pipe]),
         .d1_far        (d1_far[pipe*16 +: 16]),
         .d1_version    (d1_version[pipe*8 +: 8]),
         .desc_pop      (desc_pop[pipe]),
@@ -284,6 +286,7 @@ module contrail_pss #(
     .d0_age              (d0_age),
     .d1_valid            (d1_valid),
     .d1_barrier          (d1_barrier),
+    .barrier_entering    (barrier_entering),
     .d1_far              (d1_far),
     .d1_version          (d1_version),
     .desc_pop            (desc_pop),

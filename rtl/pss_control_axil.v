@@ -45,6 +45,7 @@ module pss_control_axil (
   reg         have_data;      // W taken, write pending
   reg         have_read;      // AR taken, read pending
   reg         issued;         // request with the core
+  reg         cut;            // a held part met the closed core
   reg  [11:0] write_address;
   reg  [11:0] read_address;
   reg  [31:0] write_data;
@@ -71,6 +72,7 @@ module pss_control_axil (
   wire        have_data_next;
   wire        have_read_next;
   wire        idle_next;
+  wire        cut_next;
   wire        accept_open;
   wire        write_data_clk;
   wire        read_data_clk;
@@ -89,17 +91,18 @@ module pss_control_axil (
   assign collecting = ~issued & ~bvalid & ~rvalid;
   assign write_go = collecting & address_in & data_in;
   assign read_go = collecting & read_in & ~address_in & ~data_in;
-  assign issue = (write_go | read_go) & port_open & ~axil_rst;
+  assign issue = (write_go | read_go) & port_open & ~cut & ~axil_rst;
 
   // CORE HANDSHAKE
-  // While the core is closed for its reset, an issued access is answered SLVERR at once and one
-  // completed later is answered SLVERR without being issued.
+  // While the core is closed for its reset, an issued access is answered SLVERR at once. An access
+  // completed later, or held in part when the core closed, is answered SLVERR without being issued,
+  // even when its missing half arrives after the core has opened again.
   assign core_idle = ~(request_toggle ^ ack_toggle);
   assign done = issued & core_idle & port_open;
   assign abandon = issued & ~port_open;
 
-  assign write_end = (issued & request_write & (done | abandon)) | (write_go & ~port_open);
-  assign read_end = (issued & ~request_write & (done | abandon)) | (read_go & ~port_open);
+  assign write_end = (issued & request_write & (done | abandon)) | (write_go & (~port_open | cut));
+  assign read_end = (issued & ~request_write & (done | abandon)) | (read_go & (~port_open | cut));
 
   // NEXT STATE
   assign issued_next = issue | (issued & ~done & ~abandon);
@@ -109,6 +112,7 @@ module pss_control_axil (
   assign have_data_next = data_in & ~write_go;
   assign have_read_next = read_in & ~read_go;
   assign idle_next = ~issued_next & ~bvalid_next & ~rvalid_next;
+  assign cut_next = (cut | ~port_open) & (have_address_next | have_data_next | have_read_next);
 
   // READIES
   // A new access waits for the core to be open and to finish the last request, which can be a
@@ -135,6 +139,7 @@ module pss_control_axil (
       have_data <= 1'b0;
       have_read <= 1'b0;
       issued <= 1'b0;
+      cut <= 1'b0;
       bvalid <= 1'b0;
       rvalid <= 1'b0;
       response <= OKAY;
@@ -143,6 +148,7 @@ module pss_control_axil (
       have_data <= have_data_next;
       have_read <= have_read_next;
       issued <= issued_next;
+      cut <= cut_next;
       bvalid <= bvalid_next;
       rvalid <= rvalid_next;
       if (write_end | read_end) begin

@@ -46,6 +46,7 @@ module pss_egress_grant #(
 
   // HOLD QUEUE
   input  wire [3:0]                  park_block,
+  input  wire [3:0]                  barrier_near,         // in slot 1 or the input register
   input  wire                        release_staged,
   input  wire                        r_valid,
   input  wire                        r_last,
@@ -203,6 +204,8 @@ module pss_egress_grant #(
   wire        request_barrier;
   wire        accept_barrier;
   wire        accept_timeout;
+  wire        timeout_clear;
+  wire        timeout_go;
   wire [NUM_CONTEXTS-1:0] win_context;
 
   generate
@@ -224,14 +227,18 @@ module pss_egress_grant #(
   assign requesting = completion_request & ~early_taken;
   assign request_barrier = |requesting;
   assign open_request = port_open & ~marker_queue_full;
-  assign marker_request = (request_barrier | early_any | timeout_valid) & open_request;
+  // A timed-out context waits while a barrier that can act is at or near a head, so that its two
+  // template reads never delay a marker made due by barriers.
+  assign timeout_clear = ~|(((d0_valid & d0_barrier) | barrier_near) & ~park_block);
+  assign timeout_go = timeout_valid & timeout_clear;
+  assign marker_request = (request_barrier | early_any | timeout_go) & open_request;
   assign due_context = request_barrier ? (({CONTEXT_BITS{win[0]}} & match_index[0 +: CONTEXT_BITS]) |
                                           ({CONTEXT_BITS{win[1]}} & match_index[CONTEXT_BITS +: CONTEXT_BITS]) |
                                           ({CONTEXT_BITS{win[2]}} & match_index[2*CONTEXT_BITS +: CONTEXT_BITS]) |
                                           ({CONTEXT_BITS{win[3]}} & match_index[3*CONTEXT_BITS +: CONTEXT_BITS])) :
                        timeout_index;
   assign accept_barrier = request_barrier & open_request & marker_ready;
-  assign accept_timeout = ~request_barrier & timeout_valid & open_request & marker_ready;
+  assign accept_timeout = ~request_barrier & timeout_go & open_request & marker_ready;
   assign early_taken = early_offered & {4{early_window}};
   assign accepted_last = accepted_other | |early_taken;
   assign timeout_hold = accept_barrier | accept_timeout | |early_taken;
@@ -325,9 +332,9 @@ module pss_egress_grant #(
   endgenerate
 
   assign barrier_undecided = |(d0_valid & d0_barrier & ~park_block & (~match_valid | {4{|context_changed}}));
-  assign barrier_waiting = d0_valid & d0_barrier & match_valid & hit_waiting & version_new;
+  assign barrier_waiting = d0_valid & d0_barrier & match_valid & hit_waiting & version_new & ~park_block;
   assign barrier_pair = (barrier_waiting[0] & |barrier_waiting[3:1]) | (barrier_waiting[1] & |barrier_waiting[3:2]) | (barrier_waiting[2] & barrier_waiting[3]);
-  assign marker_due = marker_queued | request_barrier | timeout_valid | accepted_last | barrier_undecided | barrier_pair;
+  assign marker_due = marker_queued | request_barrier | timeout_go | accepted_last | barrier_undecided | barrier_pair;
   assign accepted_due = accept_barrier | accept_timeout | barrier_undecided | barrier_pair;
   assign short_enough = accepted_before ? 4'd0 :
                         accepted_last ? one_word :
@@ -427,7 +434,7 @@ module pss_egress_grant #(
       select <= select_next;
       ahead_of <= ahead_next;
       early_offered <= early_win;
-      early_window <= ~request_barrier & ~timeout_valid & open_request & marker_ready;
+      early_window <= ~request_barrier & ~timeout_go & open_request & marker_ready;
       accepted_other <= accept_barrier | accept_timeout;
       accepted_before <= accepted_last;
     end

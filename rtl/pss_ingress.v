@@ -21,6 +21,7 @@ module pss_ingress (
   output wire         d1_barrier,
   output wire [15:0]  d1_far,
   output wire [7:0]   d1_version,
+  output wire         barrier_entering,
   input  wire         desc_pop,
   output wire         pipe_full,
   output wire         w_valid,
@@ -385,6 +386,7 @@ module pss_ingress (
   end
 
   assign s_axis_tready = port_ready;
+  assign barrier_entering = in_valid & beat_barrier;
   assign pipe_full = full_flag;
   assign w_valid = head_valid;
   assign w_data = head_data;
