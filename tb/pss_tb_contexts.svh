@@ -72,10 +72,7 @@
         new_version = ~sweep_new[c];
       end
       h = new_handover(far, old_version, new_version, random_percent(50), label);
-      if (index_handover[c] != 0) begin
-        wait_state(c, STATE_IDLE, 20000, label);
-      end
-      create_handover(h, c);
+      create_on_context(h, c);
       group[c] = h;
       missing[c] = (c + round) % PIPES;
       for (int p = 0; p < PIPES; p++) begin
@@ -166,14 +163,8 @@
     owner_index = (index + 1) % num_contexts;
     owner = new_handover(fresh_far(), 8'd1, 8'd2, random_percent(50), "slow park");
     h = new_handover(fresh_far(), 8'd3, 8'd4, random_percent(50), "park waiting at the marker");
-    if (index_handover[owner_index] != 0) begin
-      wait_state(owner_index, STATE_IDLE, 20000, "slow park");
-    end
-    create_handover(owner, owner_index);
-    if (index_handover[index] != 0) begin
-      wait_state(index, STATE_IDLE, 20000, "park waiting at the marker");
-    end
-    create_handover(h, index);
+    create_on_context(owner, owner_index);
+    create_on_context(h, index);
     send_barriers_except(owner, last);
     send_barriers_except(h, last);
     wait_pipes_empty(2000, "park waiting at the marker");
@@ -255,10 +246,7 @@
     next_park_sure = 1'b1;
     foreach (indices[k]) begin
       h = new_handover(fresh_far(), 8'(k), 8'(k + 100), random_percent(50), label);
-      if (index_handover[indices[k]] != 0) begin
-        wait_state(indices[k], STATE_IDLE, 20000, label);
-      end
-      create_handover(h, indices[k]);
+      create_on_context(h, indices[k]);
       group.push_back(h);
       missing.push_back(k % 3);
       send_barriers_except(h, k % 3);
@@ -267,10 +255,7 @@
       end
     end
     owner = new_handover(fresh_far(), 8'd50, 8'd51, random_percent(50), {label, ", paused park"});
-    if (index_handover[holder] != 0) begin
-      wait_state(holder, STATE_IDLE, 20000, label);
-    end
-    create_handover(owner, holder);
+    create_on_context(owner, holder);
     send_barriers_except(owner, 0);
     wait_pipes_empty(4000, label);
     run_cycles(30);
@@ -629,4 +614,250 @@
     void'(send_barrier(3, h, packet_in_first[big] + 256 + offset));
     wait_marker(h, 2000);
     idle_pipes();
+  endtask
+
+  // PARKS BEHIND A SLOW PARK AND A WAITING RELEASE
+  // A slow park on pipe 2 holds the hold port for its whole packet. Meanwhile a context on index 4, made due
+  // by its last barrier or by its timeout, sends its marker and waits to release its one parked packet, and
+  // single-beat packets on pipes 0 and 1 are decided for parking with a barrier of one more context behind
+  // each. Once the slow park's last beat is in, the release and both parks must move and both barriers must
+  // count. The parks are decided lead cycles before that last beat, while the slow park still holds the port.
+  localparam int SLOW_PARK_BYTES = 3364;
+  localparam int RELEASE_BYTES = 268;
+
+  function automatic int hold_cells(input int bytes);
+    return (bytes + 63) / 64;
+  endfunction
+
+  task automatic parks_behind_waiting_release(input int gap, input bit barriers_first, input bit by_timeout,
+                                              input int lead, input string label);
+    int slow;
+    int releasing;
+    int behind;
+    int waiting [2];
+    int members [5];
+    int slow_id;
+    int release_id;
+    int waiting_id [2];
+    int lengths [2];
+    int beats;
+    int state;
+    bit timed_out;
+    bit [3:0] bits;
+    int queued;
+    int free_expected;
+    bit [31:0] free;
+    longint start;
+    longint waited;
+    string text;
+    string context_text;
+
+    // Contexts 0 to 3, then the releasing one
+    set_timing(0, 60000, 30);
+    set_gaps(0);
+    slow = new_handover(fresh_far(), 8'd1, 8'd2, 1'b0, {label, ", slow park"});
+    for (int k = 0; k < 2; k++) begin
+      waiting[k] = new_handover(fresh_far(), 8'd1, 8'd2, k[0], {label, $sformatf(", park on pipe %0d", k)});
+    end
+    behind = new_handover(fresh_far(), 8'd1, 8'd2, 1'b1, {label, ", barriers behind the parks"});
+    releasing = new_handover(fresh_far(), 8'd1, 8'd2, 1'b0, {label, ", release waiting"});
+    members = '{slow, waiting[0], waiting[1], behind, releasing};
+    foreach (members[k]) begin
+      if (by_timeout && members[k] == releasing) begin
+        write_register(ADDRESS_TIMEOUT, 240);
+        setting_timeout = 240;
+      end
+      create_on_context(members[k], k);
+    end
+
+    // Packet parked for the release
+    next_park_sure = 1'b1;
+    for (int p = 0; p < 3; p++) begin
+      void'(send_barrier(p, releasing));
+    end
+    release_id = send_packet(1, ho_far[releasing], ho_new[releasing], RELEASE_BYTES);
+    wait_pipes_empty(500, label);
+    wait_state(4, STATE_WAITING, 500, label, 1);
+    wait_register(ADDRESS_HOLD_FREE, 32'h1FF, 256 - hold_cells(RELEASE_BYTES), 500,
+                  {"HOLD_FREE with one packet parked, ", label});
+
+    // Slow park, then the marker
+    // On a timeout the slow park starts 60 cycles before the expiry, where the last barrier would come.
+    pipe_gap_percent[2] = gap;
+    start = by_timeout ? ho_response_cycle[releasing] + setting_timeout - 60 : 0;
+    if (by_timeout && cycle >= start) begin
+      fail({"bench: the parked packet took too long for the timeout (", label, ")"});
+    end
+    slow_id = send_packet(2, ho_far[slow], ho_new[slow], SLOW_PARK_BYTES, start);
+    while (packet_in_first[slow_id] == 0) begin
+      @(posedge clk);
+    end
+    if (!by_timeout) begin
+      void'(send_barrier(3, releasing, packet_in_first[slow_id] + 59));
+    end
+    wait_marker(releasing, 1000);
+    run_cycles(4);
+    expect_status(4, STATE_RELEASING, by_timeout, by_timeout ? 'b0111 : 'b1111, 1,
+                  {label, ", release behind the slow park"});
+    if (packet_in_last[slow_id] != 0) begin
+      fail({"bench: the slow park ended before the release was seen waiting (", label, ")"});
+    end
+
+    // Parks decided behind the slow park
+    beats = (SLOW_PARK_BYTES + 15) / 16;
+    while (!(drive_id[2] == slow_id && drive_beat[2] >= beats - lead * (100 - gap) / 100)) begin
+      if (packet_in_last[slow_id] != 0) begin
+        fail({"bench: the slow park ended before the parks behind it were sent (", label, ")"});
+      end
+      @(posedge clk);
+    end
+    lengths = '{9, 49};
+    for (int k = 0; k < 2; k++) begin
+      if (barriers_first) begin
+        void'(send_barrier(k, waiting[k]));
+      end
+      waiting_id[k] = send_packet(k, ho_far[waiting[k]], ho_new[waiting[k]], lengths[k]);
+      void'(send_barrier(k, behind));
+    end
+    run_cycles(6);
+    for (int k = 0; k < 2; k++) begin
+      read_status(1 + k, state, timed_out, bits, queued);
+      if (state != STATE_WAITING || queued != 1) begin
+        fail($sformatf("CTX_STATUS %0d (%s) is state %0d queued %0d with its park decided, expected state %0d queued 1",
+                       1 + k, ho_label[waiting[k]], state, queued, STATE_WAITING));
+      end
+    end
+    if (packet_in_last[slow_id] != 0) begin
+      fail({"bench: the parks behind the slow park were not seen decided before its last beat (", label, ")"});
+    end
+    next_park_sure = 1'b0;
+
+    // Release and parks once the slow park ends
+    while (packet_in_last[slow_id] == 0) begin
+      @(posedge clk);
+    end
+    start = cycle;
+    free_expected = 256 - hold_cells(SLOW_PARK_BYTES) - hold_cells(lengths[0]) - hold_cells(lengths[1]);
+    forever begin
+      read_status(3, state, timed_out, bits, queued);
+      read_register(ADDRESS_HOLD_FREE, free);
+      if (packet_state[release_id] == PACKET_SEEN && bits == 4'b0011 && free[8:0] == free_expected) begin
+        break;
+      end
+      waited = cycle - start;
+      if (waited > 3000) begin
+        text = "";
+        for (int c = 1; c <= 4; c++) begin
+          describe_status(c, context_text);
+          text = {text, "; ", context_text};
+        end
+        fail($sformatf("hold port stalled (%s): %0d cycles after the slow park's last beat the released packet %0s, HOLD_FREE %0d (expected %0d)%s",
+                       label, waited, packet_state[release_id] == PACKET_SEEN ? "has left" : "has not left", free[8:0],
+                       free_expected, text));
+      end
+      run_cycles(8);
+    end
+    $display("HOLD_PORT %s: parks handshaken %0d cycles before the slow park's last beat, all moved by %0d cycles after it",
+             label, packet_in_last[slow_id] - packet_in_first[waiting_id[0]], cycle - start);
+
+    // Close every context
+    for (int p = 0; p < PIPES; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (!ho_barrier_queued[members[k]][p]) begin
+          void'(send_barrier(p, members[k]));
+        end
+      end
+    end
+    foreach (members[k]) begin
+      wait_marker(members[k], 2000);
+    end
+    wait_packet_seen(slow_id, 2000);
+    for (int k = 0; k < 2; k++) begin
+      wait_packet_seen(waiting_id[k], 2000);
+    end
+    foreach (members[k]) begin
+      wait_closed(members[k], 2000);
+    end
+    pipe_gap_percent[2] = 0;
+  endtask
+
+  // MARKERS BESIDE A TIMEOUT MARKER
+  // Contexts 0 to count-1 each wait for the barrier of their own pipe, held at its source, while context 4
+  // gets a 60-tick timeout on one-cycle ticks and no barrier. The held barriers are handshaken together offset
+  // cycles after the first cycle of context 4's create bvalid, on empty pipes, which with bready high is the
+  // cycle of its handshake. A marker is granted 2 cycles before it leaves and 2 cycles after it is due at the
+  // earliest, so a barrier marker due 4 or more cycles before the timeout marker left was ready at its grant
+  // and must go first.
+  task automatic markers_beside_timeout(input int count, input int offset, output string miss);
+    int group [4];
+    int timed;
+    int id;
+    longint response;
+    longint latency;
+    longint head;
+    string text;
+    miss = "";
+
+    // Barriers of the other pipes
+    write_register(ADDRESS_TIMEOUT, 60000);
+    setting_timeout = 60000;
+    for (int k = 0; k < count; k++) begin
+      group[k] = new_handover(fresh_far(), 8'd1, 8'd2, k[0], $sformatf("%0d completed beside a timeout marker", count));
+      create_on_context(group[k], k);
+      ho_measure[group[k]] = 1'b1;
+      send_barriers_except(group[k], k);
+    end
+    wait_pipes_empty(500, "completed beside a timeout marker");
+    run_cycles(10);
+    for (int k = 0; k < count; k++) begin
+      expect_status(k, STATE_WAITING, 0, int'(4'hF & ~(4'd1 << k)), 0, ho_label[group[k]]);
+    end
+
+    // Timed context and the held barriers
+    write_register(ADDRESS_TIMEOUT, 60);
+    setting_timeout = 60;
+    timed = new_handover(fresh_far(), 8'd1, 8'd2, 1'b0, "timed out beside completing barriers");
+    create_on_context(timed, 4);
+    response = ho_response_cycle[timed];
+    for (int k = 0; k < count; k++) begin
+      void'(send_barrier(k, group[k], response + offset - 1));
+    end
+    for (int k = 0; k < count; k++) begin
+      wait_marker(group[k], 2000);
+    end
+    wait_marker(timed, 2000);
+    for (int k = 0; k < count; k++) begin
+      id = ho_barrier_id[group[k]][k];
+      if (packet_in_first[id] != response + offset) begin
+        fail($sformatf("bench: the held barrier of pipe %0d was handshaken %0d cycles after the bvalid, not %0d", k,
+                       packet_in_first[id] - response, offset));
+      end
+    end
+
+    // Latency and order
+    estimate_heads();
+    text = "";
+    for (int k = 0; k < count; k++) begin
+      latency = marker_latency(group[k]);
+      head = last_barrier_head(group[k]);
+      if (latency < 0) begin
+        fail($sformatf("end-marker latency of handover %0d (%s) cannot be judged", group[k], ho_label[group[k]]));
+      end
+      text = {text, $sformatf(" %0d", latency)};
+      if (latency > 10) begin
+        explain_latency(group[k]);
+        miss = {miss, $sformatf(" context %0d marker %0d cycles after its head with %0d barriers at R+%0d;", k, latency,
+                                count, offset)};
+      end
+      if (head <= ho_marker_cycle[timed] - 4 && ho_marker_cycle[group[k]] > ho_marker_cycle[timed]) begin
+        miss = {miss, $sformatf(" context %0d marker (head R+%0d) behind the timeout marker (R+%0d) with %0d barriers at R+%0d;",
+                                k, head - response, ho_marker_cycle[timed] - response, count, offset)};
+      end
+    end
+    $display("TIMEOUT_BESIDE_BARRIERS %0d barriers handshaken at R+%0d: latencies%s, timeout marker at R+%0d", count,
+             offset, text, ho_marker_cycle[timed] - response);
+    for (int k = 0; k < count; k++) begin
+      wait_closed(group[k], 2000);
+    end
+    wait_closed(timed, 2000);
   endtask

@@ -104,6 +104,15 @@
     end
   endtask
 
+  task automatic describe_status(input int index, output string text);
+    int state;
+    bit timed_out;
+    bit [3:0] bits;
+    int queued;
+    read_status(index, state, timed_out, bits, queued);
+    text = $sformatf("context %0d state %0d flag %0b bits %04b queued %0d", index, state, timed_out, bits, queued);
+  endtask
+
   task automatic wait_state(input int index, input int state, input int limit, input string reason,
                             input int queued = -1);
     int got_state;
@@ -143,6 +152,13 @@
     int index;
     h = new_handover(far, old_version, new_version, ipv6, label);
     claim_context(index);
+    create_handover(h, index);
+  endtask
+
+  task automatic create_on_context(input int h, input int index);
+    if (index_handover[index] != 0) begin
+      wait_state(index, STATE_IDLE, 20000, ho_label[h]);
+    end
     create_handover(h, index);
   endtask
 
@@ -364,17 +380,9 @@
     end
   endtask
 
-  // Returns -1 where the count cannot be judged from the ports.
-  function automatic longint marker_latency(input int h);
+  function automatic longint last_barrier_head(input int h);
     longint head;
-    longint start;
     int id;
-    int low;
-    int high;
-    int middle;
-    if (!ho_all_in[h] || ho_ambiguous[h] || !ho_marker_seen[h]) begin
-      return -1;
-    end
     head = 0;
     for (int p = 0; p < PIPES; p++) begin
       id = ho_barrier_id[h][p];
@@ -384,6 +392,23 @@
       if (head_cycle[id] > head) begin
         head = head_cycle[id];
       end
+    end
+    return head;
+  endfunction
+
+  // Returns -1 where the count cannot be judged from the ports.
+  function automatic longint marker_latency(input int h);
+    longint head;
+    longint start;
+    int low;
+    int high;
+    int middle;
+    if (!ho_all_in[h] || ho_ambiguous[h] || !ho_marker_seen[h]) begin
+      return -1;
+    end
+    head = last_barrier_head(h);
+    if (head < 0) begin
+      return -1;
     end
     start = head;
     low = 0;

@@ -585,6 +585,57 @@
     end
   endtask
 
+  // WRITE SPLIT BY A CORE RESET
+  // One half of a TEMPLATE0 write is taken, rst_n falls 0 to 5 clk cycles later, and the other half is raised
+  // 40 clk cycles after that handshake, once the port has opened again. The write was open when rst_n fell, so it
+  // must be answered SLVERR and leave TEMPLATE0 at its reset value.
+  localparam int SPLIT_LATE_EDGES = 21;             // axil_clk edges before the late valid
+  localparam bit [31:0] SPLIT_DATA = 32'hA5A50000;
+
+  task automatic split_write_over_core_reset();
+    bit [1:0] response;
+    bit aborted;
+    longint first;
+    longint late;
+    string first_half;
+    string late_half;
+    string reason;
+    for (int data_first = 1; data_first >= 0; data_first--) begin
+      first_half = "address";
+      late_half = "data";
+      if (data_first) begin
+        first_half = "data";
+        late_half = "address";
+      end
+      for (int delay = 0; delay <= 5; delay++) begin
+        reason = $sformatf("%s first and rst_n falling %0d cycles after it", first_half, delay);
+        @(posedge axil_clk);
+        fork
+          axil_write_timed(ADDRESS_TEMPLATE, SPLIT_DATA, 4'hF, data_first ? SPLIT_LATE_EDGES : 0,
+                           data_first ? 0 : SPLIT_LATE_EDGES, 0, response, aborted);
+          begin
+            run_cycles(1 + delay);
+            core_reset_pulse(delay[0] ? 0.75 : 0.25, CORE_RESET_CYCLES + 2);
+          end
+        join
+        first = data_first ? axil_w_cycle : axil_aw_cycle;
+        late = data_first ? axil_aw_cycle : axil_w_cycle;
+        if (first != core_fall_cycle - delay) begin
+          fail($sformatf("%s of a split write taken %0d cycles before rst_n fell, expected %0d", first_half,
+                         core_fall_cycle - first, delay));
+        end
+        if (aborted || response != SLVERR) begin
+          fail($sformatf("write of TEMPLATE0 with the %s answered %0d, %s taken %0d cycles after rst_n rose, expected SLVERR",
+                         reason, response, late_half, late - core_rise_cycle));
+        end
+        wait_core_reopened(100);
+        expect_register(ADDRESS_TEMPLATE, 32'hFFFFFFFF, 0, {"TEMPLATE0 after a write with the ", reason});
+        after_core_reset({"write with the ", reason});
+      end
+    end
+    $display("SPLIT_WRITE core reset 0 to 5 cycles after the first half, 12 writes answered SLVERR, TEMPLATE0 at 0");
+  endtask
+
   // BOTH RESETS APART
   // Each at its own minimum length, the AXI4-Lite reset starting from 15 clk cycles before to 15 after the core's
   task automatic resets_apart();

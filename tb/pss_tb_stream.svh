@@ -64,6 +64,7 @@
   bit [3:0] background_enable;
   int background_min_length;
   int background_max_length;
+  int background_word_percent;    // share drawn in whole egress words
   int background_far_count;
   int background_handovers [$];
   int background_handover_percent;
@@ -112,6 +113,7 @@
     background_enable = 4'd0;
     background_min_length = 1;
     background_max_length = 1500;
+    background_word_percent = 0;
     background_far_count = 16;
     background_handovers.delete();
     background_handover_percent = 0;
@@ -655,6 +657,7 @@
   task automatic refill_background();
     int h;
     int length;
+    bit whole_words;
     int saved_drop;
     bit saved_park_sure;
     bit saved_gapless;
@@ -666,7 +669,16 @@
     next_gapless = 1'b0;
     for (int p = 0; p < PIPES; p++) begin
       if (background_enable[p] && rst_n && pipe_queue[p].size() < 2) begin
-        length = random_range(background_min_length, background_max_length);
+        // Drawn only when set, so the other runs keep their random sequence.
+        whole_words = 1'b0;
+        if (background_word_percent > 0) begin
+          whole_words = random_percent(background_word_percent);
+        end
+        if (whole_words) begin
+          length = 64 * random_range((background_min_length + 63) / 64, background_max_length / 64);
+        end else begin
+          length = random_range(background_min_length, background_max_length);
+        end
         if (background_handovers.size() > 0 && random_percent(background_handover_percent)) begin
           h = background_handovers[random_range(0, background_handovers.size() - 1)];
           void'(send_handover_packet(p, h, length));

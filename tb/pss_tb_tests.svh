@@ -35,13 +35,28 @@
     longint beats_start;
     longint window;
     longint beats;
-    begin_run(60000);
-    set_timing(15, 1000, 2);
+    begin_run(100000);
+    set_timing(15, 4000, 2);
     set_gaps(0);
-    background_min_length = 1;
-    background_max_length = 1500;
     background_far_count = 32;
+
+    // longest packets, no context
+    background_min_length = 4096;
+    background_max_length = 4096;
     background_enable = 4'hF;
+    run_cycles(3000);
+    window_start = cycle;
+    beats_start = egress_beats;
+    run_cycles(6001);
+    window = cycle - window_start;
+    beats = egress_beats - beats_start;
+    $display("DR-1 4096-byte packets: %0d egress beats per kcycle over %0d cycles (target 1000)", (1000 * beats) / window,
+             window);
+
+    // whole range, a quarter in whole words
+    background_min_length = 1;
+    background_max_length = 4096;
+    background_word_percent = 25;
 
     // handover before the window
     start_handover(16'h4001, 8'd1, 8'd2, 1'b0, "workload first", first);
@@ -63,7 +78,7 @@
     beats_start = egress_beats;
     order_log.delete();
     order_log_enable = 1'b1;
-    run_cycles(10500);
+    run_cycles(30000);
     order_log_enable = 1'b0;
     window = cycle - window_start;
     beats = egress_beats - beats_start;
@@ -74,6 +89,13 @@
     for (int p = 0; p < PIPES; p++) begin
       if (pipe_handshakes[p] == 0) begin
         fail($sformatf("pipe %0d carried nothing", p));
+      end
+    end
+
+    // Packets cut through at the end of the window are judged once their last beat is in.
+    foreach (order_log[k]) begin
+      while (order_log[k] > 0 && packet_in_last[order_log[k]] == 0) begin
+        run_cycles(1);
       end
     end
     check_pipe_rotation();
@@ -144,10 +166,21 @@
     longint worst;
     int measured;
     bit [15:0] far;
+    int held_counts [$];
+    int leads [$];
+    string miss;
+    string misses;
+    int lead;
+    int gap;
+    bit barriers_first;
+    bit by_timeout;
+    string label;
     begin_run(80000);
     set_timing(15, 400, 2);
     set_gaps(0);
     barrier_margin = 4;
+    held_counts = {1, 2, 4};
+    leads = {60, 40, 28};
     far = 16'h4100;
 
     // single barrier set
@@ -342,6 +375,48 @@
       end
     end
     idle_pipes();
+
+    // markers beside a timeout marker
+    watchdog_cycles = cycle + 150000;
+    set_timing(0, 60000, 30);
+    misses = "";
+    foreach (held_counts[i]) begin
+      for (int offset = 50; offset <= 68; offset++) begin
+        markers_beside_timeout(held_counts[i], offset, miss);
+        misses = {misses, miss};
+      end
+    end
+    if (misses != "") begin
+      fail({"end markers beside a timeout marker:", misses});
+    end
+    idle_pipes();
+
+    // parks behind a slow park and a waiting release
+    // One call site keeps the run's code small, because Verilator inlines every task call.
+    watchdog_cycles = cycle + 60000;
+    for (int n = 0; n < 10; n++) begin
+      lead = leads[n / 3];
+      gap = n % 3 == 2 ? 0 : 33;
+      barriers_first = n % 3 != 1;
+      by_timeout = n == 9;
+      if (by_timeout) begin
+        lead = 40;
+        gap = 33;
+      end
+      label = $sformatf("parks %0d cycles before the slow park ends", lead);
+      if (!barriers_first) begin
+        label = {label, ", no barriers first"};
+      end
+      if (gap == 0) begin
+        label = {label, ", full rate"};
+      end
+      if (by_timeout) begin
+        label = {label, ", release by timeout"};
+      end
+      parks_behind_waiting_release(gap, barriers_first, by_timeout, lead, label);
+    end
+    idle_pipes();
+    set_timing(15, 400, 2);
 
     // many handovers under traffic
     set_gaps(30);
@@ -1160,7 +1235,8 @@
   task automatic judge_write_over_reset(input bit [1:0] response, input bit [31:0] value, input string reason);
     longint accepted;
     longint expected;
-    accepted = axil_aw_cycle > axil_w_cycle ? axil_aw_cycle : axil_w_cycle;
+    // A write counts from its first half, because a half held over the reset makes the whole write SLVERR.
+    accepted = axil_aw_cycle < axil_w_cycle ? axil_aw_cycle : axil_w_cycle;
     if (accepted > core_rise_cycle) begin
       if (response != OKAY) begin
         fail($sformatf("write accepted after the core reset answered %0d (%s)", response, reason));
@@ -1340,6 +1416,7 @@
     background_enable = 4'd0;
     first_access_after(RESET_CORE);
     reset_across_transfers(RESET_CORE);
+    split_write_over_core_reset();
     traffic_with_handover("after the core resets", 600);
     finish_run("core reset");
   endtask
