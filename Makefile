@@ -424,6 +424,14 @@ clock-report: $(CLOCK_DB)
 	mkdir -p $(OUT)/logs
 	$(call clock_report,$(CLOCK_DB),$(CLOCK_SPEF),6_final_clock)
 
+# Worst setup and hold at each corner on the paths that end at an SRAM input or start at an SRAM
+# output, whose arcs and checks come from the macros' typical-only view
+.PHONY: sram-report
+sram-report: $(FINAL_ODB)
+	mkdir -p $(OUT)/logs
+	$(STAGE_ENV) SRAM_DB=$(FINAL_ODB) SRAM_SPEF=$(OUT)/6_final.spef $(OPENROAD) -threads $(LIGHT_THREADS) scripts/sram_paths.tcl 2>&1 | tee $(OUT)/logs/6_final_sram.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q "^sram paths: done" $(OUT)/logs/6_final_sram.log
+
 # The abstract against the GDS and the database, then each corner's Liberty against the netlist with
 # that corner's SPEF. Every part runs, and any failure fails the check.
 VIEWS_CHECKED ?= $(VIEWS)
@@ -525,7 +533,7 @@ bumps: $(OUT)/3_pdn.odb
 # A second make runs the command and the checks with -k, so that every check still runs when the
 # command or another check fails, and make fails at the end. It reads this file again once the
 # routed database exists, so the scan simulation judges that database and not the placed one.
-OWN_CHECKS := xcheck scan-sim check-cells clock-report check-views fault-views
+OWN_CHECKS := xcheck scan-sim check-cells clock-report sram-report check-views fault-views
 
 .PHONY: signoff full-signoff
 signoff: $(OUT)/6_final.gds bumps views
