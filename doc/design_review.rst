@@ -23,7 +23,11 @@ First review
        kcycle.
      - serious
      - The gearbox keeps up to six finished words in flops while its FIFO is read, sized by the reference model.
-     - ``test=workload`` (``egress_beats_per_kcycle``), ``test=backpressure`` (1,500-byte packets at full rate)
+       They cover packets up to about 1,792 bytes. Longer packets, which the interface allows up to 4,096 bytes,
+       still lose rate, because a drain takes the whole bandwidth of the two single-port macros. This stays open
+       (specification, Data path).
+     - ``test=workload`` (``egress_beats_per_kcycle`` over 1 to 4,096 bytes, and a phase of 4,096-byte packets on
+       all four pipes), ``test=backpressure`` (1,500-byte packets at full rate)
    * - DR-2
      - The last barrier arrives while a 24-beat packet is granted, and the marker leaves 26 cycles later. Four
        completions in one cycle also queue behind a five-cycle build.
@@ -45,7 +49,8 @@ First review
        closed context.
      - serious
      - A park counts in the queue from its decision and is taken back if dropped. A context closes only at zero.
-     - ``test=release`` (park stalled behind the last release, park decided as the marker leaves), both models
+     - ``test=release`` (park stalled behind the last release, park decided as the marker leaves),
+       ``test=handover`` (a staged release beside two decided parks, each with a barrier behind it), both models
    * - DR-5
      - The core reset lands while the AXI4-Lite port can still complete a write, or while ``tready`` is high, and a
        transfer is accepted and lost.
@@ -65,6 +70,8 @@ First review
          ``test=reset_axil``, both together in ``test=reset_both``.
        - In each ``clk`` cycle of a register write, a register read and a create between ``axil_clk`` and
          ``clk``. ``test=reset_core``, ``test=reset_axil`` and ``test=reset_both``, each for the reset it tests.
+       - A write with one half taken 0 to 5 ``clk`` cycles before the core reset and the other after the port
+         reopens, address first and data first, answered SLVERR and not carried out. ``test=reset_core``.
    * - DR-6
      - With all SRAM outputs registered, the link chain takes two cycles a cell and a release runs at half rate.
      - serious
@@ -78,8 +85,9 @@ First review
    * - DR-8
      - Three markers complete in one cycle with a five-cycle build, and the third leaves at 11 cycles.
      - minor
-     - Markers are prebuilt, so four take two row reads each.
-     - ``test=handover`` (four completions in one cycle)
+     - Markers are prebuilt, so four take two row reads each. A timed-out context's marker waits while a barrier is
+       at or near a pipe head, so it takes none of those reads.
+     - ``test=handover`` (four completions in one cycle, and one, two and four beside a timeout marker)
    * - DR-9
      - Sixteen chains of 1,150 flops cannot hold when a few hundred ``axil_clk`` flops form a separate chain.
      - minor
@@ -161,8 +169,8 @@ Model findings
      - Four pipes at full rate ask for more than one egress word a cycle, because the last word of each packet is
        partly empty (96 words every 94 cycles for 1,500-byte packets), so no buffer size avoids all backpressure.
      - minor
-     - The claim is restated. Six word entries keep the egress at one beat a cycle, and the pipes see the
-       unavoidable 2 to 3% of backpressure.
+     - The claim is restated. For packets up to 1,500 bytes, six word entries keep the egress at one beat a cycle,
+       and the pipes see the unavoidable 2 to 3% of backpressure.
      - reference model sizing table, ``test=workload``
 
 The first review did not judge the static IR drop, because the plan left the bump plan to the specification.

@@ -103,9 +103,9 @@ single beat with ``tlast`` set. It carries the FAR and the new version of a hand
 On the egress, four ingress beats make one 512-bit beat, and ingress beat k of a word is placed in bits
 [128k+127:128k]. A packet of B bytes leaves in ceil(B/64) beats. ``m_axis_tkeep`` is all ones except on the last beat,
 which has B mod 64 ones (64 when B is a multiple of 64). Packets are not interleaved on the egress. ``m_axis_tvalid``
-can fall inside a packet that is cut through (see Handover), and ``m_axis_tdata`` is only meaningful while
-``m_axis_tvalid`` is high. As AXI4-Stream requires, a beat stays on the egress with ``m_axis_tvalid`` high until
-``m_axis_tready`` is seen high.
+can fall inside a pipe packet, most often one that is cut through (see Handover), but not inside a released packet or
+an end marker. ``m_axis_tdata`` is only meaningful while ``m_axis_tvalid`` is high. As AXI4-Stream requires, a beat
+stays on the egress with ``m_axis_tvalid`` high until ``m_axis_tready`` is seen high.
 
 Handover
 --------
@@ -152,24 +152,25 @@ A context matches its FAR in WAITING, DUE and RELEASING. A packet at the head of
    barrier of an earlier handover of the same FAR. A barrier takes no egress beat.
 #. When all four bits are set, the context becomes DUE. A WAITING context whose timeout expires also becomes DUE, with
    its timed-out flag set, and is counted in ``TIMEOUTS``.
-#. The end marker of a DUE context is sent and counted in ``MARKERS``, and the context becomes RELEASING. Its parked
-   packets then leave one whole packet at a time and are counted in ``RELEASED``. When none is left, the context
-   enters GUARD and stops matching. After the guard interval it becomes IDLE.
+#. The end marker of a DUE context is sent and counted in ``MARKERS``, and the context becomes RELEASING. The marker
+   counts as sent when it is granted the egress. Its parked packets then leave one whole packet at a time and are
+   counted in ``RELEASED``. When none is left, the context enters GUARD and stops matching. After the guard interval
+   it becomes IDLE.
 #. A packet that finds the hold buffer full while being parked is dropped whole and counted in ``DROPPED``.
 
 For each FAR under handover, the egress therefore carries the old-version packets delivered before the barriers, then
 the end marker, then the parked new-version packets in the order they arrived on each pipe, and then the later
-new-version packets. Packets of one FAR on one pipe keep their order. Between pipes, and between sessions, the order
-is free.
+new-version packets. Packets of one FAR on one pipe keep their order, except that a packet with neither version can
+pass parked packets of its FAR. Between pipes, and between sessions, the order is free.
 
 Where several sources are ready at a packet boundary, the egress takes the end marker first, then a parked packet
-being released (round-robin over releasing contexts), then a pipe packet (round-robin over pipes). End markers made
-due by barriers go ahead of those made due by timeouts. A pipe packet is normally sent once all of it has arrived.
-When nothing is complete and nothing else is waiting, the oldest incomplete packet whose first word has arrived is
-cut through. When a pipe's buffer is full (its FIFO and its word entries both), that pipe's own head is cut through. A
-cut-through packet is started before its last beat has arrived, and ``m_axis_tvalid`` can fall inside it. While an
-end marker is due, the egress starts only complete packets that end before the marker is staged, and it cuts nothing
-through.
+being released (round-robin over releasing contexts), then a pipe packet (round-robin over pipes). A release is ready
+once its first cell has been read. End markers made due by barriers go ahead of those made due by timeouts. A pipe
+packet is normally sent once all of it has arrived. When nothing is complete and nothing else is waiting, the oldest
+incomplete packet whose first word has arrived is cut through. When a pipe's buffer is full (its FIFO and its word
+entries both), that pipe's own head is cut through. A cut-through packet is started before its last beat has arrived.
+While an end marker is due, the egress starts only complete packets that end before the marker is staged, and it cuts
+nothing through.
 
 End marker
 ----------
@@ -218,7 +219,9 @@ Latency
 -------
 
 A beat leaves the block in the cycle in which ``m_axis_tvalid`` is first high with it. Latency is counted in ``clk``
-cycles from the cycle of the reference handshake to that cycle, with ``m_axis_tready`` held high.
+cycles from the cycle of the reference handshake to that cycle, with ``m_axis_tready`` held high. The first beat of a
+packet leaves two cycles after the egress grants the packet, and later only while ``m_axis_tready`` holds an earlier
+beat.
 
 .. list-table::
    :header-rows: 1
@@ -227,10 +230,10 @@ cycles from the cycle of the reference handshake to that cycle, with ``m_axis_tr
      - From
      - To
      - Limit
-   * - Pass-through, on an idle block, for any length
+   * - Pass-through, on an idle block, for any length, with its beats delivered back to back
      - the handshake of the first ingress beat of a packet
      - the first egress beat of that packet
-     - at most 12 cycles (the design gives 8 or less)
+     - at most 12 cycles (the design gives 5 to 8)
    * - End marker
      - the cycle in which the last barrier of a handover reaches the egress head
      - the marker
@@ -241,6 +244,7 @@ egress at that time, the count starts in the cycle in which the egress can take 
 before the last beat of that packet leaves, because a packet already on the egress is not cut. A packet whose first
 beat leaves in the cycle after the barrier reaches the head was granted before it and counts as on the egress. One
 marker leaves 4 cycles after its barrier reaches the head, and four markers completed in one cycle leave by the tenth.
+The marker of a timed-out handover has no latency limit of its own and goes behind the markers made due by barriers.
 
 Registers
 ---------
@@ -253,7 +257,7 @@ an SLVERR read returns 0:
 - an access to a context address at or above the number of contexts,
 - a write to a read-only register,
 - a write with ``wstrb`` other than 0xF, which changes nothing,
-- any access while the core is in reset.
+- an access cut by a core reset (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +375,9 @@ an SLVERR read returns 0:
 
 The counters are 32 bits wide, wrap, and are cleared only by the core reset. A parked packet counts in PARKED when the
 decision is taken and later in either RELEASED or DROPPED. The queue count of ``CTX_STATUS`` includes a packet whose
-parking has been decided but not finished.
+parking has been decided but not finished. A context back in IDLE keeps the timed-out flag, the barrier bits and
+``CTX_FAR`` of its last handover, with a queue count of 0, until a create of it is accepted. Bits outside the listed
+fields read as 0 and are ignored on write, including the data bits of ``CMD_CREATE`` above [4:0].
 
 Create
 ~~~~~~
@@ -396,9 +402,12 @@ Timeout and guard
 ~~~~~~~~~~~~~~~~~
 
 A shared prescaler gives a tick every ``TICK`` + 1 cycles of ``clk``. The timeout of a context starts when it becomes
-WAITING and expires on the tick after ``TIMEOUT`` ticks have passed, which is between ``TIMEOUT`` and ``TIMEOUT`` + 1
-ticks after the response to the create. The guard interval is timed in the same way from the cycle the context enters
-GUARD. A change of ``TICK``, ``TIMEOUT`` or ``GUARD`` affects timers started afterwards.
+WAITING and expires on the tick after ``TIMEOUT`` ticks have passed since then. The context becomes WAITING at a
+rising edge of ``clk``, and ``bvalid`` of the create rises at the next rising edge of ``axil_clk`` after it, one or
+two cycles of ``clk`` later. The guard interval is timed in the same way from the cycle the context enters GUARD. A
+change of ``TICK`` applies to the prescaler at once, so it also changes the ticks of running timers, and a tick period
+in progress with more cycles left than the new ``TICK`` restarts at the new length. A change of ``TIMEOUT`` or
+``GUARD`` affects only timers started afterwards.
 
 Conflicts on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -417,6 +426,8 @@ Conflicts on one resource
      - the marker read goes first, the build waits
    * - parking against releasing on the hold buffer
      - the release goes on, the park waits and only its pipe stalls. A waiting park goes before the next release.
+   * - a release due while a park is moving on the hold buffer
+     - the park finishes, and the release starts after it
    * - parks of several pipes on the hold buffer
      - one park moves at a time, in an order that is free. A pipe decides no further packet until its own park has
        moved or been dropped, so a later new-version packet of that pipe is handled by the state its context has
@@ -464,8 +475,9 @@ The ports close as follows.
 - The ingress ``tready`` outputs are low from edge 4 of ``clk`` at the latest.
 - The egress grants no new packet after edge 3. A packet granted earlier may still begin.
 - The AXI4-Lite port closes at the next rising edge of ``axil_clk``. ``awready``, ``wready`` and ``arready`` stay low,
-  and a transfer already accepted is answered SLVERR. Where only the address or only the data of a write had been
-  taken, the port takes the missing half and then answers SLVERR, because AXI4-Lite needs both before a response.
+  so an access of which no part has been taken waits and is served once the port opens. A transfer already accepted is
+  answered SLVERR. Where only the address or only the data of a write had been taken, the port takes the missing half
+  and then answers SLVERR, because AXI4-Lite needs both before a response.
 
 The core reset is asserted at edge 7, and the core flops are cleared at edge 8. ``m_axis_tvalid`` is low from edge 8
 until the ports open again. Once the ports have closed, the core reset always follows, even if ``rst_n`` rises early.

@@ -56,8 +56,14 @@ Data flows from west to east. Each ingress gearbox registers its pipe at the por
 Draining it at one word a cycle leaves no cycle for writes (640 bits a cycle of demand against 512), so reads have
 priority and the gearbox holds up to six finished words in flops meanwhile. Six words cover a 1,500-byte packet
 drained whole, which takes 24 words at one a cycle while the gearbox closes one word every four cycles. The reference
-model confirms the size (see Sizes and margins). The FIFO is prefetched to deliver one word a cycle while the egress
-takes them, and the head word is held in a register beside the macros.
+model confirms the size (see Sizes and margins). With the head register they cover packets up to about 1,792 bytes. A
+longer packet drained whole closes more words than the gearbox holds, and its pipe then holds ``tready`` low, so with
+lengths up to the interface's 4,096 bytes the egress falls below one beat a cycle. The bench's workload run measures
+911 beats per kcycle over 1 to 4,096 bytes (seed 1) and 895 with 4,096-byte packets on all four pipes. A 64-word drain
+would need about 16 entries a pipe, some 60,000 cells more than six, which the size ceiling does not allow, and the
+two macros cannot take writes during a drain in any arrangement, since the drain uses all of their 512 bits a cycle.
+The requirement of one beat a cycle is therefore met only for packets up to about 1,792 bytes. The FIFO is prefetched
+to deliver one word a cycle while the egress takes them, and the head word is held in a register beside the macros.
 
 Each packet has a descriptor (barrier, FAR, version, words so far, complete) in an 8-entry FIFO of flops. The two
 oldest descriptors of each pipe are held in registers, slot 0 (the head) and slot 1. One stage before the grant, the
@@ -108,8 +114,8 @@ releasing contexts, one whole packet a grant), then a complete pipe packet (roun
 hold port beside any egress grant.
 
 The release round-robin searches upward in context number from the context after the last winner and wraps to 0. The
-pipe round-robin grants the least recently granted pipe among those with a complete packet. Both start at 0 after a
-core reset, and a cut-through grant does not move the pipe order.
+pipe round-robin grants the least recently granted pipe among those with a complete packet. After a core reset,
+pipe 0 and context 0 have the first turn, and a cut-through grant does not move the pipe order.
 
 Cut-through and parking follow these rules.
 
@@ -170,6 +176,10 @@ full-adder cells. It then writes the finished 64 bytes into the two rows of the 
 marker is due, only the two rows are read into a staging register. On the single port, marker reads have priority over
 the writes of a build.
 
+A timed-out context's marker is not requested while a pipe that is not held by a park has a barrier at its head, in
+its second descriptor or in its input register. Such a barrier can reach the head within a cycle, and a timeout
+marker taken then would hold the first two row reads that the barrier's marker needs for its 10 cycles.
+
 Latency and timing budget
 -------------------------
 
@@ -229,10 +239,11 @@ Sizes and margins
      - Reason
    * - gearbox word entries
      - 6 words
-     - a 24-word packet drained whole while the gearbox keeps closing words
+     - a 24-word packet drained whole while the gearbox keeps closing words (28 words with the head register;
+       a 64-word packet would need about 16)
    * - descriptor FIFO
      - 8 descriptors
-     - short packets queued while one long packet drains (the workload run keeps the egress at one beat a cycle)
+     - short packets queued while one long packet drains
    * - pipe FIFO
      - 64 words
      - one 4,096-byte packet, or many shorter ones
