@@ -813,7 +813,7 @@
   // Between two packets of one pipe, every other pipe that had a complete packet waiting sends at least one.
   // A packet is complete 12 cycles after its last beat, which covers the completion and grant stages with
   // margin, and a stretch with a possible cut-through is not judged because a full pipe's cut goes out of turn.
-  function automatic void check_pipe_rotation();
+  function automatic void check_pipe_rotation(input int minimum = 100);
     int judged;
     int next;
     int waiting;
@@ -854,7 +854,7 @@
       end
     end
     $display("PIPE_ROTATION %0d pairs judged over %0d packets", judged, order_log.size());
-    if (judged < 100) begin
+    if (judged < minimum) begin
       fail($sformatf("bench: only %0d pairs judged for the pipe round-robin", judged));
     end
   endfunction
