@@ -112,7 +112,7 @@ The workload run now draws lengths from 1 to 4,096 bytes, a quarter of them whol
    WINDOW cycles 29999 egress beats 27341
    FIGURE egress_beats_per_kcycle 911
 
-Seeds 1 to 10 give 907 to 915. With the earlier draw of 1 to 1,500 bytes every seed gave 1000.
+Seeds 1 to 40 give 905 to 915. With the earlier draw of 1 to 1,500 bytes every seed gave 1000.
 
 The cause is the pipe FIFO's bandwidth. Its two single-port ``fakeram7_64x256`` give 512 bits a cycle, read or
 write. A packet of L words drained at one word a cycle takes every cycle of both macros, and the pipe closes L/4
@@ -127,6 +127,24 @@ but the requirements give each pipe its own FIFO of two macros, and that is an a
 review.
 
 The figure stands as a miss in the sign-off configuration's pending list. No RTL change was made for it.
+
+Bench after the first mutant run
+--------------------------------
+
+The mutant check on the new bench passed its bars, but one mutant that the old workload caught survived: in the
+descriptor FIFO of pipe 0, stage 6 loses its word count and completion when the eighth descriptor moves down
+(``'~write'`` stuck at 0 in ``take_older``). The full-range draw rarely fills eight descriptors. The workload run now
+ends with 10,500 cycles of packets of 1 to 1,500 bytes, after the measured window, with the pipe round-robin judged
+on them. A copy of the RTL with that change in stage 6 of every pipe then fails the workload run:
+
+.. code-block:: text
+
+   BENCH FAIL pipe round-robin: pipe 1 sent packets 1500 and 1502 while packet 1512 of pipe 0 was complete and waiting
+
+The hold-buffer test judged that the parks were decided in time by status reads that had to end before the slow
+park's last beat. With the parks 28 cycles ahead, the reads ended too late on 16 of seeds 1 to 60, although the
+parks were in. It now judges by the handshakes: each park must have been in for 8 cycles before that beat. Seeds 1 to
+80 of the handover run and 1 to 40 of the workload run pass.
 
 Results
 -------
