@@ -65,6 +65,7 @@
   int background_min_length;
   int background_max_length;
   int background_word_percent;    // share drawn in whole egress words
+  bit [3:0] background_short;     // pipes drawn from 1 to 64 bytes
   int background_far_count;
   int background_handovers [$];
   int background_handover_percent;
@@ -114,6 +115,7 @@
     background_min_length = 1;
     background_max_length = 1500;
     background_word_percent = 0;
+    background_short = 4'd0;
     background_far_count = 16;
     background_handovers.delete();
     background_handover_percent = 0;
@@ -674,7 +676,9 @@
         if (background_word_percent > 0) begin
           whole_words = random_percent(background_word_percent);
         end
-        if (whole_words) begin
+        if (background_short[p]) begin
+          length = random_range(1, 64);
+        end else if (whole_words) begin
           length = 64 * random_range((background_min_length + 63) / 64, background_max_length / 64);
         end else begin
           length = random_range(background_min_length, background_max_length);

@@ -102,12 +102,16 @@
     $display("WINDOW cycles %0d egress beats %0d", window, beats);
     $display("FIGURE egress_beats_per_kcycle %0d", (1000 * beats) / window);
 
-    // packets of 1 to 1,500 bytes, which fill the descriptor queues, for the pipe round-robin
+    // packets of 1 to 1,500 bytes, and of one word on pipe 0, which fill the descriptor queues, for the pipe
+    // round-robin
     background_max_length = 1500;
     background_word_percent = 0;
     order_log.delete();
     order_log_enable = 1'b1;
-    run_cycles(10500);
+    run_cycles(5000);
+    background_short = 4'b0001;
+    run_cycles(5500);
+    background_short = 4'd0;
     order_log_enable = 1'b0;
     foreach (order_log[k]) begin
       while (order_log[k] > 0 && packet_in_last[order_log[k]] == 0) begin
