@@ -6,8 +6,10 @@ The DPU carries two instances of ``contrail_pss``, one for each 400 GbE port. Ea
 AXI4-Lite port, both clocks, both resets and the scan pins on the south edge. The behaviour at the ports is given in
 the interface specification.
 
-This is release 1.1 of the block. Its sign-off ends SIGNOFF PASS in both modes at SS, TT and FF. The figures in these
-notes come from the sixth closure run, ``make signoff`` on a clean clone with the scripts of commit 47db4d9, recorded
+The figures in these notes are those of release 1.1 of the block, whose sign-off ends SIGNOFF PASS in both modes at
+SS, TT and FF. The present RTL differs from it by the fixes of three port defects (a stop of the hold buffer, an end
+marker delayed by a timeout marker, a write split by a core reset), and its layout has not been finished, so no
+routed figure of it is given here. The figures come from the sixth closure run, ``make signoff`` on a clean clone with the scripts of commit 47db4d9, recorded
 in "Sixth closure run". That run built the block from synthesis to GDS on the present RTL, wrote the views from its
 final database and ran ``signoff`` in both modes at every corner. The project's own checks that followed, the views
 check among them, all passed.
@@ -165,6 +167,13 @@ In the sign-off of the sixth closure run, the budgets held in setup and hold at 
 tightest output paths kept +43.6 ps of setup at SS (to ``scan_out[3]``) and +49.8 ps of hold at FF (from
 ``s_axil_wready``'s register); the tightest input paths were not read out of the reports apart from the whole
 block's worst, +5.4 ps of setup at SS and +1.3 ps of hold at FF, neither of which starts at a port.
+
+Setup and hold figures on paths that end at an SRAM input or start at an SRAM output are estimates. The macros have a
+typical view only, so their clock-to-output arcs and their setup and hold checks are the same at every corner, and
+the constraints derate the arcs by 10% and the checks not at all. The block's worst hold path, +1.3 ps at FF, ends at
+the write-data pin of a pipe FIFO macro, whose hold check is the view's flat 50 ps, so that figure is an estimate.
+The worst SRAM paths at each corner were not reported for this run; ``make sram-report`` gives them for a routed
+database.
 
 Resets
 ------
@@ -476,9 +485,11 @@ it. In the sixth closure run the check rejected it.
 Open items
 ----------
 
-Nothing of the block's sign-off is open: the pending list of the sign-off configuration is empty. Setup at SS holds
-by 5.4 ps and hold at FF by 1.3 ps, and routed results differ from run to run with the same scripts, so a rebuild of
-the block may land on either side of these margins.
+Release 1.1's sign-off had nothing open. Setup at SS held by 5.4 ps and hold at FF by 1.3 ps (an estimate, on an
+SRAM input), and routed results differ from run to run with the same scripts, so a rebuild of the block may land on
+either side of these margins. The present RTL has not been laid out to the end, and its bench misses the egress rate
+of one beat a cycle with packets longer than about 1,792 bytes (911 beats per kcycle over 1 to 4,096 bytes), which
+the pending list of the sign-off configuration holds.
 
 The other open items of the block change nothing at its ports. The flow's port constraints pick their reference
 register differently from sign-off, which moves only the estimates of the flow stages, and two mutants survive in the

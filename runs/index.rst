@@ -276,3 +276,19 @@ Runs
      - 0
      - 0
      - 16,597.6 cell area; 92,687 routed logic instances
+   * - port defects after release 1.1: three RTL fixes, their bench tests, the workload over 1 to 4,096 bytes (port-defects)
+     - RTL simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - seventh closure run, make signoff on the RTL of commit 6ce95ad, stopped in detailed routing (route-closure-7)
+     - detailed routing, third optimization iteration (10,441 violations after the second)
+     - -18.1 at global routing
+     - -0.251 at global routing
+     - +9.5 ps at FF at global routing; 5,804 hold buffers at the tree, 3,551 pins buffered at global routing
+     - 0
+     - not reached
+     - 74,502 cells after synthesis

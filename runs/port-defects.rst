@@ -135,11 +135,14 @@ The mutant check on the new bench passed its bars, but one mutant that the old w
 descriptor FIFO of pipe 0, stage 6 loses its word count and completion when the eighth descriptor moves down
 (``'~write'`` stuck at 0 in ``take_older``). The full-range draw rarely fills eight descriptors. The workload run now
 ends with 10,500 cycles of packets of 1 to 1,500 bytes, after the measured window, with the pipe round-robin judged
-on them. A copy of the RTL with that change in stage 6 of every pipe then fails the workload run:
+on them. With that phase alone, the mutant check still left the mutant alive, and the bench binary with it failed on
+only 3 of seeds 1 to 16 of the workload run. Pipe 0 therefore carries packets of 1 to 64 bytes in the phase's second
+half, so its eight descriptors fill while the other pipes hold the egress. A copy of the RTL with that change in stage
+6 of every pipe then fails the workload run with its listed seed:
 
 .. code-block:: text
 
-   BENCH FAIL pipe round-robin: pipe 1 sent packets 1500 and 1502 while packet 1512 of pipe 0 was complete and waiting
+   BENCH FAIL pipe round-robin: pipe 3 sent packets 1389 and 1392 while packet 1377 of pipe 0 was complete and waiting
 
 The hold-buffer test judged that the parks were decided in time by status reads that had to end before the slow
 park's last beat. With the parks 28 cycles ahead, the reads ended too late on 16 of seeds 1 to 60, although the
@@ -172,5 +175,12 @@ Results
      - not run again
      - all pass, handover's end-marker latency 10 on every seed
 
-Not checked: the ordering of A's release before the parks of D and E, which is not visible at the ports (the test
-checks that all complete within a bound), and the seed sweeps with the new tests in place.
+Not checked or left open:
+
+- The ordering of A's release before the parks of D and E, which is not visible at the ports (the test checks that
+  all complete within a bound).
+- A pipe round-robin check on the full-rate drains of the backpressure run's descriptor-fill case was tried first and
+  failed on the present RTL: pipe 0 sent packets 288 and 289 while packet 300 of pipe 1 was complete and waiting by
+  the bench's rule (last beat in at least 12 cycles before). Whether the RTL's round-robin or the bench's rule is
+  wrong in that drain was not read, and the check is not in the bench.
+- Seed sweeps of the runs other than handover and workload with the final bench.
