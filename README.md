@@ -46,7 +46,7 @@ path report (`make sram-report`) gives the worst path that ends at or starts fro
 | Cell list | no instance outside the approved list | every one of 92,687 routed logic instances on the list (sixth closure run) | `make check-cells` on the routed database |
 | SLVT share | at most 25% of instances | 10.09% of the routed logic instances (9,352) (sixth closure run) | `make check-cells` on the routed database |
 | Pass-through latency | at most 12 cycles | 8 (`pass_latency_cycles`) | signoff bench |
-| End-marker latency | at most 10 cycles | 10 (`end_marker_latency_cycles`), also with one to four markers beside a timeout marker at every offset from R+50 to R+68 | signoff bench; run record "Port defects after release 1.1" |
+| End-marker latency | at most 10 cycles | 10 (`end_marker_latency_cycles`), also with one, two and four markers beside a timeout marker at every offset from R+50 to R+68 | signoff bench; run record "Port defects after release 1.1" |
 | Egress throughput | 1000 beats per kcycle with all four pipes at full rate | misses: 911 (`egress_beats_per_kcycle`, lengths 1 to 4,096 bytes, seed 1; 905 to 915 over seeds 1 to 40), 895 with 4,096-byte packets; 1000 for packets up to about 1,792 bytes. Listed in `signoff/pending` | signoff bench and goals; run record "Port defects after release 1.1" |
 | Size | about 74,000 cells at 16 contexts (corrected from 48,000, ceiling 96,000), 14 SRAM macros | 74,502 cells in the synthesis report of the present RTL (seventh closure run), 14 macros; the per-unit table in the specification is from an earlier synthesis of 73,778 cells | signoff size; synthesis |
 | Scan | 16 chains, shift at 100 MHz | 15 `clk` chains of 1,576 or 1,577 flops and one `axil_clk` chain of 103; every chain shifts in simulation of the routed netlist (sixth closure run) | `make scan-sim` on the routed database |
