@@ -181,6 +181,34 @@ Not checked or left open:
   all complete within a bound).
 - A pipe round-robin check on the full-rate drains of the backpressure run's descriptor-fill case was tried first and
   failed on the present RTL: pipe 0 sent packets 288 and 289 while packet 300 of pipe 1 was complete and waiting by
-  the bench's rule (last beat in at least 12 cycles before). Whether the RTL's round-robin or the bench's rule is
-  wrong in that drain was not read, and the check is not in the bench.
+  the bench's rule (last beat in at least 12 cycles before). The check is not in the bench. The failure was read
+  afterwards (section "The round-robin failure in the descriptor-fill drain").
 - Seed sweeps of the runs other than handover and workload with the final bench.
+
+The round-robin failure in the descriptor-fill drain
+----------------------------------------------------
+
+The check was added again, in a scratch copy of the bench only, to the descriptor-fill case of the backpressure run
+(seed 12), with a print of every packet's first and last beat in and out and, reaching inside the design, of every
+pipe grant with the grant stage's ``cut_mode`` and ``ready_complete``. ``signoff`` design check then fails on that
+reach (``bench/inside``), as it should; the copy was not committed.
+
+.. code-block:: text
+
+   PROBE 0 id 288 pipe 0 len 183 in 9689..9700 out 10088..10090
+   PROBE 1 id 289 pipe 0 len 13 in 9701..9701 out 10091..10091
+   PROBE 2 id 324 pipe 3 len 375 in 9689..9712 out 10092..10097
+   PROBE 3 id 300 pipe 1 len 439 in 9689..9716 out 10098..10104
+   PROBEGRANT cycle 9694 pipes 0001 cut_mode 1 complete 0000
+   PROBEGRANT cycle 10088 pipes 0001 cut_mode 0 complete 1111
+   PROBEGRANT cycle 10089 pipes 1000 cut_mode 0 complete 1111
+
+The round starts with the egress stalled. In cycle 9694 no pipe has a complete packet, so the oldest head whose first
+word has arrived, packet 288 of pipe 0, is cut through, and a cut-through grant does not move the pipe order, as the
+Contrail-PSS specification says in section "Egress head". Its beats wait in the egress registers until the stall ends
+in cycle 10088. Pipe 0 then still has the first turn, and packet 289 is granted before pipes 3, 1 and 2, each of
+which follows in turn. The RTL follows the specification here. The bench's rule is what is wrong: it judges a packet
+complete at its grant by the handshake of its first beat, which an egress stall puts 394 cycles after the grant, so
+it took the cut-through packet 288 for a complete one. At the ports a grant under a stall cannot be seen, so the pipe
+round-robin stays judged in the workload run only, where the egress is never stalled.
+

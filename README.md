@@ -93,8 +93,10 @@ Open:
   routing are kept in its build folder, and `make signoff` goes on from detailed routing where that folder is kept.
   Until it ends, no routed or sign-off figure of the present RTL exists, the SRAM path report has not run on a routed
   database, and the setup and hold figures at each corner on the SRAM paths are not known.
-- A pipe round-robin check tried on the full-rate drains of the backpressure run failed on the present RTL, and
-  whether the RTL or the check's rule is wrong there has not been read (run record "Port defects after release 1.1").
+- The pipe round-robin is judged in the workload run only. Under an egress stall a grant cannot be seen at the
+  ports, and a check that judged completeness by the first beat's handshake took a cut-through packet for a complete
+  one in the backpressure run's descriptor-fill drain; the RTL follows the specification there (run record "Port
+  defects after release 1.1", section "The round-robin failure in the descriptor-fill drain").
 - The RTL rework of the gate enables was not run through the flow.
 - The flow's port constraints pick their reference register with both corners loaded, so its port paths read about
   10 ps (FF) to 15 ps (SS) away from sign-off's (run record "Hold margins from measured parasitic gaps").
