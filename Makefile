@@ -15,7 +15,7 @@ SHELL := /bin/bash
 LIGHT_THREADS := $(if $(filter 1,$(THREADS)),1,2)
 
 .DELETE_ON_ERROR:
-.PHONY: cells synth floorplan pdn scan place cts route eco final gds views faults FORCE
+.PHONY: cells synth floorplan pdn scan place cts route eco hold final gds views faults FORCE
 
 # A stage is redone when the hash of its inputs changes, never on dates alone.
 # $(call hash_stamp,STAMP,FILES,SETTINGS)
@@ -156,10 +156,22 @@ $(OUT)/5_6_eco.odb: $(OUT)/eco.hash
 	$(call run_stage,flow/eco.tcl,5_6_eco,$(THREADS))
 	rm -f $(OUT)/5_6_eco_named.odb $(OUT)/5_6_eco.spef
 
+# Hold ECO: threshold swap to slower cells on the worst hold paths on extracted wires, in two
+# sessions (flow/hold_extract.tcl, flow/hold_eco.tcl)
+hold: $(OUT)/5_7_hold.odb
+
+$(OUT)/hold.hash: $(OUT)/5_6_eco.odb FORCE
+	$(call hash_stamp,$@,$(OUT)/5_6_eco.odb flow/hold_extract.tcl flow/hold_eco.tcl $(STAGE_COMMON))
+
+$(OUT)/5_7_hold.odb: $(OUT)/hold.hash
+	$(call run_stage,flow/hold_extract.tcl,5_7_hold_extract,$(LIGHT_THREADS))
+	$(call run_stage,flow/hold_eco.tcl,5_7_hold,$(THREADS))
+	rm -f $(OUT)/5_7_hold_input.spef
+
 final: $(OUT)/6_final.odb
 
-$(OUT)/final.hash: $(OUT)/5_6_eco.odb FORCE
-	$(call hash_stamp,$@,$(OUT)/5_6_eco.odb flow/finish.tcl flow/rename_nets.tcl $(STAGE_COMMON))
+$(OUT)/final.hash: $(OUT)/5_7_hold.odb FORCE
+	$(call hash_stamp,$@,$(OUT)/5_7_hold.odb flow/finish.tcl flow/rename_nets.tcl $(STAGE_COMMON))
 
 # The stage also writes the DEF for the GDS and the extracted SPEF. Its clock report is one of
 # the own checks (clock-report), so that a failing report leaves the database for sign-off.

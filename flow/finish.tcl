@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_corner_libraries $repair_corners
-read_db $build_dir/5_6_eco.odb
+read_db $build_dir/5_7_hold.odb
 apply_dont_use
 set ::clock_tree_built 1
 read_constraints
