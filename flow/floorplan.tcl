@@ -17,10 +17,6 @@ proc snap {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
-proc nearest {value step} {
-  return [expr {round($value / $step) * $step}]
-}
-
 proc master_area {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
@@ -54,9 +50,7 @@ while {$loads > $scan_enable_fanout} {
   incr tree_buffers $loads
 }
 set cell_area [expr {$cell_area + $tree_buffers * [master_area [[ord::get_db] findMaster $scan_enable_buffer]]}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [nearest [expr {sqrt($core_area / $aspect_ratio)}] 0.432]
-set core_height [nearest [expr {$core_width * $aspect_ratio}] 2.16]
+lassign $core_size core_width core_height
 puts [format "floorplan: %d flops, cells %.1f um2 after scan replacement, macros %.1f um2" $flops $cell_area $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%" $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -1,7 +1,10 @@
 # OUTLINE
-# Utilization counts every flop as SDFHx1, the cell it becomes at scan replacement
+# Utilization counts every flop as SDFHx1, the cell it becomes at scan replacement. The core keeps
+# the outline that 56% gave on the frozen RTL (the limits' die goal), so that later RTL changes
+# move the utilization and not the die.
 set target_utilization 0.56
 set aspect_ratio 1.4
+set core_size {208.224 291.600}
 set die_margin 4.32
 set scan_flop_master SDFHx1_ASAP7_75t_R
 
