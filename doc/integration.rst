@@ -1,18 +1,18 @@
 Contrail-PSS integration notes
 ==============================
 
-The DPU carries two instances of ``contrail_pss``, one for each 400 GbE port. Each is a hardened block of 216.864 x
+The DPU carries two instances of ``contrail_pss``, one for each 400 GbE port. Each is a hardened block of 217.296 x
 300.240 um with its pins on three edges: the four ingress pipes on the west edge, the egress on the east edge, and the
 AXI4-Lite port, both clocks, both resets and the scan pins on the south edge. The behaviour at the ports is given in
 the interface specification.
 
-The figures in these notes are those of release 1.1 of the block, whose sign-off ends SIGNOFF PASS in both modes at
-SS, TT and FF. The present RTL differs from it by the fixes of three port defects (a stop of the hold buffer, an end
-marker delayed by a timeout marker, a write split by a core reset), and its layout has not been finished, so no
-routed figure of it is given here. The figures come from the sixth closure run, ``make signoff`` on a clean clone with the scripts of commit 47db4d9, recorded
-in "Sixth closure run". That run built the block from synthesis to GDS on the present RTL, wrote the views from its
-final database and ran ``signoff`` in both modes at every corner. The project's own checks that followed, the views
-check among them, all passed.
+The figures in these notes come from the seventh closure run of the present RTL, ``make signoff`` on a clean clone
+with the scripts of commit 5c03961, recorded in "Seventh closure run". That run built the block from synthesis to
+GDS, wrote the views from its final database and ran ``signoff`` in both modes at SS, TT and FF, which ended
+SIGNOFF OPEN with two goals open: the egress rate with long packets and the die area. The project's own checks that
+followed, the views check among them, all passed. Its die is 217.296 um wide, one 0.432 um column over the frozen
+outline of 216.864 x 300.240 um. The present floorplan holds that outline again, and the next layout returns to it
+with the same pin edges, layers and straps.
 
 Pins
 ----
@@ -61,12 +61,12 @@ Clocks
      - 943 ps (1.06 GHz)
      - 10 ns
      - DPU core clock
-     - 2.75 / 3.25 fF
+     - 2.77 / 3.27 fF
    * - ``axil_clk``
      - 1886 ps, ``clk`` divided by two
      - 10 ns
      - DPU clock divider
-     - 1.13 / 1.20 fF
+     - 1.16 / 1.23 fF
 
 The rising edges of ``clk`` and ``axil_clk`` must be aligned at the pins within 25 ps in either direction, with each
 rising edge of ``axil_clk`` on a rising edge of ``clk``. The block times the paths between its two clocks as
@@ -76,7 +76,7 @@ balances the path from the divider register to the ``axil_clk`` pin against the 
 instance.
 
 The clock trees of the block start at the pins. The table gives their insertion delay as the midpoint of early and
-late arrival at each register clock pin, from the clock report of the final stage of the sixth closure run on
+late arrival at each register clock pin, from the clock report of the final stage of the seventh closure run on
 extracted wires.
 
 .. list-table::
@@ -88,34 +88,33 @@ extracted wires.
      - ``axil_clk`` registers, mean (ps)
      - ``clk`` in the Liberty view, min / max clock tree path (ps)
    * - SS
-     - 357.7 / 388.5 / 430.4
-     - 388.7
-     - 405.0
-     - 337.8 / 421.2
+     - 358.5 / 388.2 / 416.1
+     - 393.2
+     - 394.3
+     - 339.5 / 407.3
    * - TT
-     - 286.0 / 313.2 / 351.7
-     - 312.6
-     - 312.2
-     - 272.3 / 348.6
+     - 287.0 / 309.0 / 334.0
+     - 312.9
+     - 299.3
+     - 273.9 / 328.9
    * - FF
-     - 247.8 / 273.1 / 312.1
-     - 271.7
-     - 261.4
-     - 237.7 / 311.0
+     - 249.1 / 266.0 / 289.5
+     - 269.0
+     - 246.6
+     - 239.6 / 286.6
 
 The port budgets count from the mean clock arrival at the block registers, not from the pin. The top treats both clock
-pins as sinks with the insertion delay of the ``clk`` mean (388.5 ps after the pin at SS, 313.2 ps at TT and 273.1 ps
+pins as sinks with the insertion delay of the ``clk`` mean (388.2 ps after the pin at SS, 309.0 ps at TT and 266.0 ps
 at FF), which keeps the pins aligned. The top registers that exchange data with the block are then clocked together
 with the ``clk`` registers of the block. A difference moves time between the block budgets and the top paths, and
 when the block registers are late, the outputs lose what the inputs gain. The ``axil_clk`` registers are reached
-16.5 ps after the ``clk`` registers at SS, 0.9 ps before at TT and 11.8 ps before at FF, and the AXI4-Lite budgets count
+6.0 ps after the ``clk`` registers at SS, 9.7 ps before at TT and 19.4 ps before at FF, and the AXI4-Lite budgets count
 from their own mean. The top paths to the AXI4-Lite inputs therefore gain or lose that much of their budget, and the
 paths from the AXI4-Lite outputs the opposite.
 
-The port registers lie within 37.6 ps of the ``clk`` mean (36.8 ps at SS, 37.6 ps at FF) and within 30.2 ps of the
-``axil_clk`` mean. The
-Liberty views carry the range of each clock pin, without derate, as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs.
+The port registers lie within 24.7 ps of the ``clk`` mean (24.7 ps at SS, 17.5 ps at TT, 14.8 ps at FF) and within
+8.6 ps of the ``axil_clk`` mean. The Liberty views carry the range of each clock pin, without derate, as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
 Port budgets
 ------------
@@ -163,17 +162,44 @@ after the arrival (943 - 470 ps, less 28 ps of setup uncertainty). The budgets a
 each input, the clocks included, and 5 fF on each output. The top keeps to that driver and load at the pins, or times
 the difference flat.
 
-In the sign-off of the sixth closure run, the budgets held in setup and hold at every corner in both modes. The
-tightest output paths kept +43.6 ps of setup at SS (to ``scan_out[3]``) and +49.8 ps of hold at FF (from
-``s_axil_wready``'s register); the tightest input paths were not read out of the reports apart from the whole
-block's worst, +5.4 ps of setup at SS and +1.3 ps of hold at FF, neither of which starts at a port.
+In the sign-off of the seventh closure run, the budgets held in setup and hold at every corner in both modes. The
+tightest output paths kept +29.7 ps of setup at SS (to ``scan_out[3]``) and +57.7 ps of hold at FF (to
+``m_axis_tdata[251]``). The tightest input paths were not read out of the reports apart from the whole block's
+worst, +5.0 ps of setup at SS and +0.2 ps of hold at FF, neither of which starts at a port.
 
 Setup and hold figures on paths that end at an SRAM input or start at an SRAM output are estimates. The macros have a
 typical view only, so their clock-to-output arcs and their setup and hold checks are the same at every corner, and
-the constraints derate the arcs by 10% and the checks not at all. The block's worst hold path, +1.3 ps at FF, ends at
-the write-data pin of a pipe FIFO macro, whose hold check is the view's flat 50 ps, so that figure is an estimate.
-The worst SRAM paths at each corner were not reported for this run; ``make sram-report`` gives them for a routed
-database.
+the constraints derate the arcs by 10% and the checks not at all. The block's worst hold path at FF ends at an
+address pin of a pipe FIFO macro, whose hold check is the view's flat 50 ps, so that figure is an estimate. The SRAM
+path report of the seventh closure run (``make sram-report``) gives the worst paths at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, to a macro
+     - Setup, from a macro
+     - Hold, to a macro
+     - Hold, from a macro
+   * - SS
+     - +5.5 ps
+     - +31.6 ps
+     - +64.8 ps
+     - +131.3 ps
+   * - TT
+     - +189.7 ps
+     - +225.8 ps
+     - +24.1 ps
+     - +144.1 ps
+   * - FF
+     - +281.7 ps
+     - +331.3 ps
+     - +0.2 ps
+     - +148.8 ps
+
+The setup path to a macro at SS ends at a write-data pin of pipe 1's high FIFO macro, and the hold paths to a macro
+at TT and FF at address input 2 of pipe 2's low FIFO macro. The paths from a macro start at a read-data pin of pipe
+0's high FIFO macro (setup) and of a hold buffer bank (hold).
 
 Resets
 ------
@@ -262,16 +288,16 @@ against the bump grid of the DPU still needs the drop to be run again at the rea
 
    * - Rail
      - Limit
-     - Sixth closure run
+     - Seventh closure run
      - Worst point
    * - ``VDD``
      - 3%
-     - 1.43% (10 mV)
-     - ``sram_clock_buffer_5`` at (69.0, 135.3) um
+     - 1.07% (7.47 mV)
+     - ``output957`` at (212.7, 141.8) um
    * - ``VSS``
      - 3%
-     - 2.63% (18.4 mV)
-     - ``wire3328`` at (34.1, 233.3) um
+     - 2.60% (18.2 mV)
+     - ``wire3959`` at (33.6, 233.3) um
 
 The drop is static, at TT and 0.70 V, on the workload power with ideal supplies at the feed points. The share of the
 block is the specification's 3% per rail, from the bumps to its cells. The drop of the package, bumps and supply of
@@ -286,17 +312,17 @@ Power
    * - Part, workload run at TT in function
      - Power
    * - whole block
-     - 121.7 mW
+     - 119.0 mW
    * - SRAM macros (estimate)
      - 80.1 mW
    * - clock network
-     - 14.8 mW
+     - 14.9 mW
    * - leakage
      - 2.0 mW
 
 The SRAM views are typical-only abstracts, and their power is an estimate. Each macro adds the estimate of the
 requirements, listed below, to the power of its kit Liberty model, which is about 3.0 mW each (42.1 mW for the 14).
-Two instances take about 243 mW.
+Two instances take about 238 mW.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +350,7 @@ Scan
 Sixteen chains of SDFH flops run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 shift on ``clk`` and chain 15
 on ``axil_clk``, and no chain crosses between clocks. The SDFH cell has only an inverted output. Each flop therefore
 inverts, and a chain of odd length delivers its data inverted. The SRAMs are on no chain. The lengths below come from
-the shift simulation of the routed netlist in the sixth closure run (``make scan-sim``), which passed on all chains.
+the shift simulation of the routed netlist in the seventh closure run (``make scan-sim``), which passed on all chains.
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +369,8 @@ the shift simulation of the routed netlist in the sixth closure run (``make scan
      - inverted
    * - 15
      - ``axil_clk``
-     - 103
-     - inverted
+     - 104
+     - not inverted
 
 In shift mode ``scan_en`` is 1, both clocks run at 100 MHz with their edges aligned as in function, and each clock
 gate passes its clock through its test enable. The budgets of the scan ports are given under Port budgets. ``scan_en``
@@ -399,7 +425,7 @@ out what the top applies itself:
   ports. The top derates the block arcs as it derates its own paths, or keeps that much margin on paths through the
   block pins.
 - No input slew. The arcs assume sharp edges at the pins, the clock pins included. With the ``BUFx2_ASAP7_75t_R``
-  driver of the budgets, the views stay within 6.8 ps of the netlist.
+  driver of the budgets, the views stay within 6.6 ps of the netlist.
 - One clock-to-output table serves the early and the late arrival, so the early arrival of a view is late by up to the
   figure in the table. The top keeps that much hold margin on paths from the block outputs, or times them flat with
   the netlist and parasitics.
@@ -414,14 +440,14 @@ out what the top applies itself:
      - Port slack taken by the block's derates
      - Early clock-to-output late by up to
    * - SS
-     - 20.2 to 44.9 ps
-     - 26.8 ps
+     - 20.8 to 44.0 ps
+     - 24.2 ps
    * - TT
-     - 16.0 to 32.0 ps
-     - 20.3 ps
+     - 15.5 to 31.3 ps
+     - 16.9 ps
    * - FF
-     - 13.1 to 24.8 ps
-     - 16.4 ps
+     - 12.6 to 24.4 ps
+     - 13.1 ps
 
 The figures are from the views check below. A view written with several corners loaded gets the slow-corner
 clock-to-output at all corners, which is why each view is written in a separate session.
@@ -452,7 +478,7 @@ project. It fails on a missing file, on a line that it cannot read and on any it
    * - output hold (the early clock-to-output)
      - 30 ps
 
-On the views of the sixth closure run, the check passed at all corners. The largest differences, view minus netlist, are
+On the views of the seventh closure run, the check passed at all corners. The largest differences, view minus netlist, are
 these.
 
 .. list-table::
@@ -464,37 +490,37 @@ these.
      - Output setup
      - Output hold
    * - SS
-     - +2.3 ps
-     - +3.6 ps
-     - +6.8 ps
-     - +26.8 ps
-   * - TT
-     - +1.9 ps
      - +2.2 ps
-     - +4.3 ps
-     - +20.3 ps
+     - +3.4 ps
+     - +6.6 ps
+     - +24.2 ps
+   * - TT
+     - +1.8 ps
+     - +1.9 ps
+     - +4.2 ps
+     - +16.9 ps
    * - FF
      - +1.2 ps
-     - +1.3 ps
-     - +2.9 ps
-     - +16.4 ps
+     - +1.1 ps
+     - +2.7 ps
+     - +13.1 ps
 
 ``make signoff`` also writes a fast-corner view with the slow corner loaded beside it, and the check must fail on
-it. In the sixth closure run the check rejected it.
+it. In the seventh closure run the check rejected it.
 
 Open items
 ----------
 
-Release 1.1's sign-off had nothing open. Setup at SS held by 5.4 ps and hold at FF by 1.3 ps (an estimate, on an
+The seventh closure run's sign-off has two goals open. The block misses the egress rate of one beat a cycle with
+packets longer than about 1,792 bytes (911 beats per kcycle over 1 to 4,096 bytes), and its die is 217.296 um wide
+against the frozen 216.864 um. Setup at SS holds by +5.0 ps and hold at FF by +0.2 ps (an estimate, on an
 SRAM input), and routed results differ from run to run with the same scripts, so a rebuild of the block may land on
-either side of these margins. The present RTL has not been laid out to the end, and its bench misses the egress rate
-of one beat a cycle with packets longer than about 1,792 bytes (911 beats per kcycle over 1 to 4,096 bytes), which
-the pending list of the sign-off configuration holds.
+either side of these margins.
 
 The other open items of the block change nothing at its ports. The flow's port constraints pick their reference
 register differently from sign-off, which moves only the estimates of the flow stages, and two mutants survive in the
-end-marker path, neither of which changes a port. The views above are those of release 1.1, from the sixth closure
-run.
+end-marker path, neither of which changes a port. The views above are those of the seventh closure run, which is not
+a release.
 
 The two constraint files of the views have not yet been read by a ``signoff`` run, and no flat timing of the DPU
 with two instances has been run.

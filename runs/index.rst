@@ -284,7 +284,7 @@ Runs
      - not run
      - not run
      - not run
-   * - seventh closure run, make signoff on the RTL of commit 6ce95ad, stopped in detailed routing (route-closure-7)
+   * - seventh closure run, first attempt, stopped in detailed routing (route-closure-7)
      - detailed routing, third optimization iteration (10,441 violations after the second)
      - -18.1 at global routing
      - -0.251 at global routing
@@ -292,3 +292,19 @@ Runs
      - 0
      - not reached
      - 74,502 cells after synthesis
+   * - seventh closure run, make signoff on the RTL of commit 6ce95ad, scripts of 5c03961, first sign-off (route-closure-7)
+     - whole sign-off, SIGNOFF FAIL on hold at FF and the die goal
+     - +5.0
+     - 0
+     - -6.6 ps at FF on 3 SRAM address pins
+     - 0
+     - 0
+     - 16,714.1; 94,664 routed logic instances
+   * - seventh closure run after the hold ECO (route-closure-7)
+     - whole sign-off, SIGNOFF OPEN (egress rate and die area pending)
+     - +5.0
+     - 0
+     - +0.2 ps at FF after 9 threshold swaps
+     - 0
+     - 0
+     - 16,714.1; 94,664 routed logic instances

@@ -20,12 +20,13 @@ fixes of three port defects in commit 6ce95ad, a stop of the hold buffer behind 
 by a timeout marker, and a write split by a core reset (run record "Port defects after release 1.1"). A change to
 the RTL's code needs a reason from a report, a review or a failing test, written in its commit and in `runs/`.
 
-The routed and sign-off figures below, marked "sixth closure run", are those of release 1.1: the layout of the RTL
-before commit 6ce95ad, with SIGNOFF PASS in both modes at every corner (run record "Sixth closure run"). The present
-RTL has not been laid out to the end. Its layout, the seventh closure run (`make signoff THREADS=8` in a clean clone
-of 6ce95ad from an empty build folder, with the later bench and documents pulled in), reached detailed routing and
-was stopped there when this work was handed over (run record "Seventh closure run"). The bench figures and the
-coverage, mutant and four-state figures are those of the present RTL and bench.
+The routed and sign-off figures below come from the seventh closure run: `make signoff` in a clean clone, on the RTL
+of commit 6ce95ad with the scripts of commit 5c03961 and the pending list of commit eee597f (run record "Seventh
+closure run"). Its sign-off ends SIGNOFF OPEN in both modes at SS, TT and FF. Two goals stay open on the pending list:
+the egress rate and the die area. The die came out one 0.432 um column wider than the limits' goal, because that
+run's floorplan sized the core from the cell area. Commit 14d7bd2 holds the core at the frozen outline, and CI's
+floorplan check passes with it (56.11%), but that floorplan has not been laid out, so the layout figures below do
+not come from the present scripts.
 
 Figures marked as estimates rest on the SRAM macros' typical-only view: their timing arcs and setup and hold checks
 come from one typical Liberty file at every corner, and the checks carry no derate (the arcs carry 10%). The SRAM
@@ -33,34 +34,34 @@ path report (`make sram-report`) gives the worst path that ends at or starts fro
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 943 ps with 28 ps uncertainty | passes (sixth closure run, release 1.1 RTL): +5.4 ps at SS in function mode, on a path between flops, +123.1 ps at TT, +173.2 ps at FF, and in shift mode. SRAM paths at each corner not measured on a routed database yet | signoff slack; ECO stage; `make sram-report` |
-| Hold | 8 ps uncertainty, met at SS and FF | passes (sixth closure run, release 1.1 RTL): worst +1.3 ps at FF, an estimate, since the path ends at the write-data pin of a pipe FIFO SRAM (50 ps hold check at every corner, no derate); +10.8 ps at TT, +9.8 ps at SS, in both modes | signoff slack; `make sram-report` |
-| AXI4-Lite clock | 530 MHz (1886 ps), divide-by-two of the core clock | no `axil_clk` endpoint fails setup or hold at any corner (sixth closure run) | signoff slack, clocks |
-| Modes | function, and scan shift at 100 MHz on 16 chains with clock gating throughout | both modes timed at SS, TT and FF; both meet setup and hold (sixth closure run) | signoff slack |
-| Input and output delay | ingress 380 ps, egress 470 ps, AXI4-Lite 940 ps | setup and hold pass on the port paths; the `clk` port registers within 37.6 ps of their mean (limit 47.15 ps, at FF), the `axil_clk` ones within 30.2 ps (limit 94.3 ps) (sixth closure run) | signoff slack, clocks |
-| Outline | rectangle, 1.4:1 | core 208.224 x 291.600 um (1.400:1), die 216.864 x 300.240 um (65,111 um2, goal at most 65,112) | `make check-floorplan` in CI; signoff size |
-| Starting utilization | 56% | 56.04% after scan replacement; 58% placed, 60% after the tree, 61% routed (sixth closure run) | `make check-floorplan` in CI; stage reports |
+| Core clock, setup at SS, 0.63 V, 100 C | 943 ps with 28 ps uncertainty | passes: +5.0 ps at SS in function mode (on a path between flops), +84.9 ps at TT, +122.0 ps at FF, and in shift mode; the worst SRAM path at SS, +5.5 ps to a write-data pin, is an estimate (SRAM path report) | signoff slack; ECO stage; `make sram-report` |
+| Hold | 8 ps uncertainty, met at SS and FF | passes: worst +0.2 ps at FF, an estimate, since the path ends at an address pin of a pipe FIFO SRAM (50 ps hold check at every corner, no derate); +13.8 ps at TT, +24.1 ps at SS, in both modes; worst SRAM paths +0.2 ps (FF), +24.1 ps (TT), +64.8 ps (SS) to a macro | signoff slack; hold ECO stage; `make sram-report` |
+| AXI4-Lite clock | 530 MHz (1886 ps), divide-by-two of the core clock | no `axil_clk` endpoint fails setup or hold at any corner | signoff slack, clocks |
+| Modes | function, and scan shift at 100 MHz on 16 chains with clock gating throughout | both modes timed at SS, TT and FF; both meet setup and hold | signoff slack |
+| Input and output delay | ingress 380 ps, egress 470 ps, AXI4-Lite 940 ps | setup and hold pass on the port paths; the `clk` port registers within 24.7 ps of their mean (limit 47.15 ps, at SS), the `axil_clk` ones within 8.6 ps (limit 94.3 ps) | signoff slack, clocks |
+| Outline | rectangle, 1.4:1 | misses the die goal: core 208.656 x 291.600 um, die 217.296 x 300.240 um (65,241 um2, goal at most 65,112), listed in `signoff/pending`. The floorplan of commit 14d7bd2 holds the core at 208.224 x 291.600 um (1.400:1, die 65,111 um2); CI's floorplan check passes with it, and it has not been laid out | signoff goals; `make check-floorplan` in CI |
+| Starting utilization | 56% | 55.99% after scan replacement in the seventh closure run; 56.11% with the frozen core (CI); 60.8% routed | `make check-floorplan` in CI; signoff size |
 | Edges | pipes west, egress east, AXI4-Lite and clocks south | 1,412 ports on their edges and layers | `make check-floorplan` in CI |
-| Layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7 without violations; supply pins on M9 (sixth closure run) | signoff routing; `make check-floorplan` |
-| Static IR drop | 3% per rail | worst rail 2.63% (18.4 mV, VSS) (sixth closure run) | signoff ir |
-| Cell list | no instance outside the approved list | every one of 92,687 routed logic instances on the list (sixth closure run) | `make check-cells` on the routed database |
-| SLVT share | at most 25% of instances | 10.09% of the routed logic instances (9,352) (sixth closure run) | `make check-cells` on the routed database |
+| Layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7 without violations; supply pins on M9 | signoff routing; `make check-floorplan` |
+| Static IR drop | 3% per rail | worst rail 2.60% (18.2 mV, VSS) | signoff ir |
+| Cell list | no instance outside the approved list | every one of 94,664 routed logic instances on the list | `make check-cells` on the routed database |
+| SLVT share | at most 25% of instances | 8.48% of the routed logic instances (8,029) | `make check-cells` on the routed database |
 | Pass-through latency | at most 12 cycles | 8 (`pass_latency_cycles`) | signoff bench |
 | End-marker latency | at most 10 cycles | 10 (`end_marker_latency_cycles`), also with one, two and four markers beside a timeout marker at every offset from R+50 to R+68 | signoff bench; run record "Port defects after release 1.1" |
 | Egress throughput | 1000 beats per kcycle with all four pipes at full rate | misses: 911 (`egress_beats_per_kcycle`, lengths 1 to 4,096 bytes, seed 1; 905 to 915 over seeds 1 to 40), 895 with 4,096-byte packets; 1000 for packets up to about 1,792 bytes. Listed in `signoff/pending` | signoff bench and goals; run record "Port defects after release 1.1" |
-| Size | about 74,000 cells at 16 contexts (corrected from 48,000, ceiling 96,000), 14 SRAM macros | 74,502 cells in the synthesis report of the present RTL (seventh closure run), 14 macros; the per-unit table in the specification is from an earlier synthesis of 73,778 cells | signoff size; synthesis |
-| Scan | 16 chains, shift at 100 MHz | 15 `clk` chains of 1,576 or 1,577 flops and one `axil_clk` chain of 103; every chain shifts in simulation of the routed netlist (sixth closure run) | `make scan-sim` on the routed database |
-| Clock trees | both clocks at one mean latency | routed `clk`: 388.5 ps mean insertion at SS, skew 72.6 ps; `axil_clk` mean +16.5, -0.9 and -11.8 ps from `clk` at SS, TT and FF; clock slew at most 41.4 ps (sixth closure run) | clock report of the final database; signoff clocks |
-| Electrical | Liberty's slew and capacitance limits | passes: no pin over at any corner, worst slew 0.314 ns at SS (sixth closure run) | signoff electrical |
+| Size | about 74,000 cells at 16 contexts (corrected from 48,000, ceiling 96,000), 14 SRAM macros | 74,488 cells (signoff size; 74,502 in the synthesis report), 14 macros; the per-unit table in the specification is from an earlier synthesis of 73,778 cells | signoff size; synthesis |
+| Scan | 16 chains, shift at 100 MHz | 15 `clk` chains of 1,576 or 1,577 flops and one `axil_clk` chain of 104; every chain shifts in simulation of the routed netlist | `make scan-sim` on the routed database |
+| Clock trees | both clocks at one mean latency | routed `clk`: 388.2 ps mean insertion at SS, skew 57.6 ps; `axil_clk` mean +6.0, -9.7 and -19.4 ps from `clk` at SS, TT and FF; clock slew at most 41.1 ps | clock report of the final database; signoff clocks |
+| Electrical | Liberty's slew and capacitance limits | passes: no pin over at any corner, worst slew 0.3189 ns at SS (limit 0.32) | signoff electrical |
 | Reset | no control output unknown after reset | none unknown after both resets and each alone (four-state run on the present RTL, 1,920 checks) | `make xcheck` |
 | Coverage | 90% of lines and branches | 100% of lines, 398 of 399 branches (the full-pipe choice of the cut-through set, which no longer rises) | signoff coverage, also in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; both survivors change no port | signoff mutants, also in CI; `make formal` (run record "Surviving mutants in the end-marker path") |
 
 ## Status
 
-The present RTL is not signed off. Its layout did not finish (targets above), and its bench misses the egress rate
-with packets longer than about 1,792 bytes, which `signoff/pending` lists. On the RTL and bench, `signoff` passes
-lock, design, bench, coverage and mutants.
+The present RTL is not signed off. The seventh closure run laid it out and its sign-off ends SIGNOFF OPEN: every check
+passes apart from two goals on the pending list, the egress rate with packets longer than about 1,792 bytes and the
+die area. The own checks pass on that layout.
 
 Closed:
 
@@ -71,10 +72,11 @@ Closed:
   with five macros and the end-marker builder with its template macro.
 - The self-checking testbench: all twelve runs pass under `signoff`, with the coverage and mutant bars met, and
   each port defect fixed in the RTL has its test in the handover or core reset run.
-- The flow from the checkout to GDS with its ECO stage (cell swaps to SLVT on the paths that miss setup or slew on
-  extracted wires, and a slower clock buffer above a capture that still misses), the hand-off views with a
-  standalone SDC for each mode, and the integration notes with the sixth closure run's figures. The ECO stage is
-  part of `make`; no other ECO script or patch exists.
+- The flow from the checkout to GDS with its two ECO stages on the routed database: cell swaps to SLVT on the paths
+  that miss setup or slew on extracted wires, with a slower clock buffer above a capture that still misses, and the
+  hold ECO, which swaps cells on the worst hold paths to a slower threshold. Also the hand-off views with a standalone
+  SDC for each mode, and the integration notes with the seventh closure run's figures. Both ECO stages are part of
+  `make`; no other ECO script or patch exists.
 - The three port defects of release 1.1's RTL that the bench now tests: a stop of the hold buffer behind decided
   parks, an end marker delayed by a timeout marker, and a write split by a core reset (run record "Port defects
   after release 1.1").
@@ -88,11 +90,12 @@ Open:
   two single-port macros of a pipe FIFO cannot take writes while a packet drains, and ten more word entries a pipe
   would exceed the size ceiling. Meeting it needs another FIFO arrangement across the pipes' macros, which is an
   architecture change.
-- The layout of the present RTL: the seventh closure run reached detailed routing (global routing ended at -18.1 ps
-  of setup at SS and +9.5 ps of hold at FF with no overflow) and was stopped there. Its stage databases up to global
-  routing are kept in its build folder, and `make signoff` goes on from detailed routing where that folder is kept.
-  Until it ends, no routed or sign-off figure of the present RTL exists, the SRAM path report has not run on a routed
-  database, and the setup and hold figures at each corner on the SRAM paths are not known.
+- The die area: the seventh closure run's die is 65,241 um2 against the goal of at most 65,112. The floorplan now
+  holds the frozen core (commit 14d7bd2), which needs a full run of the flow, about five hours on eight threads, and
+  a new sign-off. Until then the layout figures come from scripts other than the present ones.
+- Hold at FF is met by +0.2 ps on an address input of pipe 2's low FIFO macro, an estimate on the typical-only
+  view, and eight register endpoints stay under the hold ECO's 5 ps margin because their cells drive paths with no
+  setup to spare.
 - The pipe round-robin is judged in the workload run only. Under an egress stall a grant cannot be seen at the
   ports, and a check that judged completeness by the first beat's handshake took a cut-through packet for a complete
   one in the backpressure run's descriptor-fill drain; the RTL follows the specification there (run record "Port
@@ -104,15 +107,16 @@ Open:
   "Surviving mutants in the end-marker path"). Fix (b) of the grant loop has no listed bench run of its own, since
   the list is full at twelve runs.
 - The flow's results follow the RTL's text, comments included, since synthesis names and orders cells by it.
-- Two helpers are written twice, because moving them into `flow/common.tcl` would change every stage's inputs: the
-  clock net driver lookup (`flow/eco.tcl`, `flow/cts.tcl`) and the register clock latency (`flow/eco.tcl`,
-  `flow/common.tcl`).
+- Code is written twice in three places, because moving it into `flow/common.tcl` would change every stage's inputs:
+  the clock net driver lookup (`flow/eco.tcl`, `flow/cts.tcl`), the register clock latency (`flow/eco.tcl`,
+  `flow/common.tcl`) and the opening of a session on extracted wires (`flow/eco.tcl`, `flow/hold_eco.tcl`).
 
 ## Release
 
 Release 1.1 is declared on commit 47db4d9, tagged `v1.1` (run record "Sixth closure run", SIGNOFF PASS). Its RTL
 has the three port defects that commit 6ce95ad fixes, and its bench measured the egress rate on packets of 1 to
-1,500 bytes only. No release is declared on the present RTL, because its layout has not been signed off.
+1,500 bytes only. No release is declared on the present RTL, because its sign-off has the egress rate and the die
+area open.
 
 ## Tools
 
@@ -128,7 +132,7 @@ and Python 3. `make model` also needs `rumur` (Debian package `rumur`).
 | `make bench` | `signoff` design and bench checks on the RTL |
 | `make model` | the Murphi models of the handover protocol (outside CI) |
 | `make formal` | the SymbiYosys proofs that the two surviving mutants change no port (about a minute) |
-| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages, each saving `build/contrail_pss/<n>_<stage>.odb`; `eco` swaps cells on the paths that miss setup on extracted wires to the SLVT cell of the same footprint and slows the clock buffers above captures that still miss, with no routing |
+| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `route`, `eco`, `hold`, `final` | the flow stages, each saving `build/contrail_pss/<n>_<stage>.odb`; `eco` swaps cells on the paths that miss setup on extracted wires to the SLVT cell of the same footprint and slows the clock buffers above captures that still miss, and `hold` swaps cells on hold paths under 5 ps to the next slower threshold, both with no routing |
 | `make gds`, `views` | the GDS and the hand-off views (LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
 | `make check-views` | the views read back and compared with the block: LEF against the GDS and the database, each corner's Liberty against the netlist with its SPEF |
 | `make clock-image` | the clock tree over the floorplan, from the tree stage's database |
