@@ -24,8 +24,8 @@ First review
      - serious
      - The gearbox keeps up to six finished words in flops while its FIFO is read, sized by the reference model.
        They cover packets up to about 1,792 bytes. Longer packets, which the interface allows up to 4,096 bytes,
-       still lose rate, because a drain takes the whole bandwidth of the two single-port macros. This stays open
-       (specification, Data path).
+       still lose rate. Two to five more entries a pipe with reads ahead would carry them, but their 1,800 to
+       4,600 um2 do not fit the frozen outline at 56%, so this stays open (specification, Data path).
      - ``test=workload`` (``egress_beats_per_kcycle`` over 1 to 4,096 bytes, and a phase of 4,096-byte packets on
        all four pipes), ``test=backpressure`` (1,500-byte packets at full rate)
    * - DR-2

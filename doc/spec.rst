@@ -59,11 +59,23 @@ drained whole, which takes 24 words at one a cycle while the gearbox closes one 
 model confirms the size (see Sizes and margins). With the head register they cover packets up to about 1,792 bytes. A
 longer packet drained whole closes more words than the gearbox holds, and its pipe then holds ``tready`` low, so with
 lengths up to the interface's 4,096 bytes the egress falls below one beat a cycle. The bench's workload run measures
-911 beats per kcycle over 1 to 4,096 bytes (seed 1) and 895 with 4,096-byte packets on all four pipes. A 64-word drain
-would need about 16 entries a pipe, some 60,000 cells more than six, which the size ceiling does not allow, and the
-two macros cannot take writes during a drain in any arrangement, since the drain uses all of their 512 bits a cycle.
-The requirement of one beat a cycle is therefore met only for packets up to about 1,792 bytes. The FIFO is prefetched
-to deliver one word a cycle while the egress takes them, and the head word is held in a register beside the macros.
+911 beats per kcycle over 1 to 4,096 bytes (seed 1) and 895 with 4,096-byte packets on all four pipes.
+
+Holding the words that close during a 64-word drain takes about 16 entries a pipe. With all four pipes at full rate,
+however, a pipe drains in about one cycle of four, and its macros are idle in most cycles between its turns. Words of
+the next complete packet can be read into the entries then, and each word later sent from an entry leaves a macro
+cycle free for one write during the drain. With one word in eight read ahead, about eight words are held in flops
+through a 64-word drain. With the word being packed, the head register and a margin, one beat a cycle with 4,096-byte
+packets then needs about 9 to 12 words of flops a pipe, two to five entries more than six. These figures are
+estimates, and no RTL with reads ahead has been written. An entry costs about 900 cells and 230 um2 after scan
+replacement (the word buffer synthesized alone with the approved cells), so the four pipes would take some 7,200 to
+18,000 cells and 1,800 to 4,600 um2 more, before the read-ahead control. The cells fit the size ceiling of 96,000,
+but the area does not fit the frozen outline. It would raise the starting utilization from 56.1% to about 59 to 64%,
+and a core held at 56% would give a die of about 68,600 to 73,800 um2 against the die goal of at most 65,112. The
+requirement of one beat a cycle is therefore met only for packets up to about 1,792 bytes.
+
+The FIFO is prefetched to deliver one word a cycle while the egress takes them, and the head word is held in a
+register beside the macros.
 
 Each packet has a descriptor (barrier, FAR, version, words so far, complete) in an 8-entry FIFO of flops. The two
 oldest descriptors of each pipe are held in registers, slot 0 (the head) and slot 1. One stage before the grant, the
@@ -239,8 +251,7 @@ Sizes and margins
      - Reason
    * - gearbox word entries
      - 6 words
-     - a 24-word packet drained whole while the gearbox keeps closing words (28 words with the head register;
-       a 64-word packet would need about 16)
+     - a 24-word packet drained whole while the gearbox keeps closing words (28 words with the head register)
    * - descriptor FIFO
      - 8 descriptors
      - short packets queued while one long packet drains

@@ -115,16 +115,10 @@ The workload run now draws lengths from 1 to 4,096 bytes, a quarter of them whol
 Seeds 1 to 40 give 905 to 915. With the earlier draw of 1 to 1,500 bytes every seed gave 1000.
 
 The cause is the pipe FIFO's bandwidth. Its two single-port ``fakeram7_64x256`` give 512 bits a cycle, read or
-write. A packet of L words drained at one word a cycle takes every cycle of both macros, and the pipe closes L/4
-words meanwhile, which wait in the gearbox's six word entries and the head register. These cover L up to about 28
-words (1,792 bytes). A 4,096-byte packet is 64 words, and 16 words close while it drains. No arrangement of the two
-macros changes this, because the drain alone needs the macros' whole bandwidth. Holding the 16 words needs about ten
-more 512-bit entries a pipe, about 20,500 flops and, at about 1,500 cells an entry (the specification's 10,750
-cells a gearbox over six entries and the head register), some 60,000 cells for the four pipes. That puts the block
-near 134,000 cells, above the size ceiling of 96,000, and its cell area beyond what the die holds at the planned
-utilization. Spreading a pipe's words over other pipes' macros would give the bandwidth,
-but the requirements give each pipe its own FIFO of two macros, and that is an architecture change with its own
-review.
+write. A packet of L words drained from the macros at one word a cycle takes every cycle of both, and the pipe closes
+L/4 words meanwhile, which wait in the gearbox's six word entries and the head register. These cover L up to about 28
+words (1,792 bytes). A 4,096-byte packet is 64 words, and 16 words close while it drains. What one beat a cycle would
+take with reads ahead into the entries, and why it is not built, is given in the specification, section Data path.
 
 The figure stands as a miss in the sign-off configuration's pending list. No RTL change was made for it.
 

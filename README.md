@@ -86,10 +86,9 @@ Closed:
 
 Open:
 
-- The egress rate with packets longer than about 1,792 bytes (targets table, specification section Data path): the
-  two single-port macros of a pipe FIFO cannot take writes while a packet drains, and ten more word entries a pipe
-  would exceed the size ceiling. Meeting it needs another FIFO arrangement across the pipes' macros, which is an
-  architecture change.
+- The egress rate with packets longer than about 1,792 bytes (targets table, specification section Data path).
+  Meeting it takes two to five more word entries a pipe with reads ahead, some 7,200 to 18,000 cells and 1,800 to
+  4,600 um2, which fit the size ceiling but not the frozen outline at 56% starting utilization.
 - The die area: the seventh closure run's die is 65,241 um2 against the goal of at most 65,112. The floorplan now
   holds the frozen core (commit 14d7bd2), which needs a full run of the flow, about five hours on eight threads, and
   a new sign-off. Until then the layout figures come from scripts other than the present ones.
