@@ -308,3 +308,11 @@ Runs
      - 0
      - 0
      - 16,714.1; 94,664 routed logic instances
+   * - eighth closure run, make signoff on the frozen core of commit 168abd9 (route-closure-8)
+     - hold ECO; final stage, GDS and views, sign-off not run
+     - +5.1
+     - 0
+     - -3.2 ps at FF after 6 threshold swaps (3 endpoints), flow's view
+     - 0
+     - 0
+     - 16,698.6; 94,374 routed logic instances

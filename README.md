@@ -25,8 +25,8 @@ of commit 6ce95ad with the scripts of commit 5c03961 and the pending list of com
 closure run"). Its sign-off ends SIGNOFF OPEN in both modes at SS, TT and FF. Two goals stay open on the pending list:
 the egress rate and the die area. The die came out one 0.432 um column wider than the limits' goal, because that
 run's floorplan sized the core from the cell area. Commit 14d7bd2 holds the core at the frozen outline, and CI's
-floorplan check passes with it (56.11%), but that floorplan has not been laid out, so the layout figures below do
-not come from the present scripts.
+floorplan check passes with it (56.11%). The eighth closure run laid that floorplan out through the hold ECO without
+a sign-off (run record "Eighth closure run"), so the layout figures below do not come from the present scripts.
 
 Figures marked as estimates rest on the SRAM macros' typical-only view: their timing arcs and setup and hold checks
 come from one typical Liberty file at every corner, and the checks carry no derate (the arcs carry 10%). The SRAM
@@ -39,7 +39,7 @@ path report (`make sram-report`) gives the worst path that ends at or starts fro
 | AXI4-Lite clock | 530 MHz (1886 ps), divide-by-two of the core clock | no `axil_clk` endpoint fails setup or hold at any corner | signoff slack, clocks |
 | Modes | function, and scan shift at 100 MHz on 16 chains with clock gating throughout | both modes timed at SS, TT and FF; both meet setup and hold | signoff slack |
 | Input and output delay | ingress 380 ps, egress 470 ps, AXI4-Lite 940 ps | setup and hold pass on the port paths; the `clk` port registers within 24.7 ps of their mean (limit 47.15 ps, at SS), the `axil_clk` ones within 8.6 ps (limit 94.3 ps) | signoff slack, clocks |
-| Outline | rectangle, 1.4:1 | misses the die goal: core 208.656 x 291.600 um, die 217.296 x 300.240 um (65,241 um2, goal at most 65,112), listed in `signoff/pending`. The floorplan of commit 14d7bd2 holds the core at 208.224 x 291.600 um (1.400:1, die 65,111 um2); CI's floorplan check passes with it, and it has not been laid out | signoff goals; `make check-floorplan` in CI |
+| Outline | rectangle, 1.4:1 | misses the die goal: core 208.656 x 291.600 um, die 217.296 x 300.240 um (65,241 um2, goal at most 65,112), listed in `signoff/pending`. The floorplan of commit 14d7bd2 holds the core at 208.224 x 291.600 um (1.400:1, die 65,111 um2); CI's floorplan check passes with it, and the eighth closure run laid it out without a sign-off | signoff goals; `make check-floorplan` in CI |
 | Starting utilization | 56% | 55.99% after scan replacement in the seventh closure run; 56.11% with the frozen core (CI); 60.8% routed | `make check-floorplan` in CI; signoff size |
 | Edges | pipes west, egress east, AXI4-Lite and clocks south | 1,412 ports on their edges and layers | `make check-floorplan` in CI |
 | Layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7 without violations; supply pins on M9 | signoff routing; `make check-floorplan` |
@@ -89,9 +89,11 @@ Open:
 - The egress rate with packets longer than about 1,792 bytes (targets table, specification section Data path).
   Meeting it takes two to five more word entries a pipe with reads ahead, some 7,200 to 18,000 cells and 1,800 to
   4,600 um2, which fit the size ceiling but not the frozen outline at 56% starting utilization.
-- The die area: the seventh closure run's die is 65,241 um2 against the goal of at most 65,112. The floorplan now
-  holds the frozen core (commit 14d7bd2), which needs a full run of the flow, about five hours on eight threads, and
-  a new sign-off. Until then the layout figures come from scripts other than the present ones.
+- The die area: the seventh closure run's die is 65,241 um2 against the goal of at most 65,112. The eighth closure run
+  laid out the frozen core (die 65,111 um2) through the hold ECO, but its sign-off has not run, and on its database
+  the flow reads hold at FF -3.2 ps on three `axil_clk` to `clk` paths of the control unit, whose cells are all RVT
+  already, and one slew pin of 349 ps on a tie net that reaches eight link-RAM inputs. Both need an ECO with new
+  wires, which the flow does not have yet (run record "Eighth closure run").
 - Hold at FF is met by +0.2 ps on an address input of pipe 2's low FIFO macro, an estimate on the typical-only
   view, and eight register endpoints stay under the hold ECO's 5 ps margin because their cells drive paths with no
   setup to spare.
