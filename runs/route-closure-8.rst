@@ -2,9 +2,10 @@ Eighth closure run
 ==================
 
 ``make signoff THREADS=8 SIGNOFF_CORES=10`` in a clean clone of commit 168abd9 from an empty build folder. It is
-the first run of the floorplan that holds the frozen core (commit 14d7bd2), on the RTL of commit 6ce95ad. The
-session ended during the final stage, so sign-off did not run. Every figure below is the flow's own, from its stage
-logs and from a timing session on the hold ECO's database with parasitics extracted from it.
+the first run of the floorplan that holds the frozen core (commit 14d7bd2), on the RTL of commit 6ce95ad. The final
+stage, the GDS and the views ran. We stopped sign-off soon after it started, since it would fail on the misses below,
+and used the machine for the trial at the end of this record. Every figure below is the flow's own, from its stage
+logs and from timing sessions on the databases with parasitics extracted from them.
 
 Stages
 ------
@@ -68,9 +69,39 @@ the net into one tie cell per load, placed beside its load, also needs new wires
 
 Sign-off would therefore fail hold at FF and the slew limit on this database.
 
+A trial of an ECO with new wires
+--------------------------------
+
+We tried both repairs on the hold ECO's database with a scratch script that is not part of the flow. Between
+``global_route -start_incremental`` and ``-end_incremental`` it split the tie net with ``repair_tie_fanout`` (9 new
+tie cells), put a BUFx2 RVT in front of each of the 12 register D pins under 5 ps of hold at FF, all with at least
+60 ps of setup at SS, legalized the new cells with every other cell locked, removed the wires of the touched nets and
+ran ``detailed_route``. The router reached 0 violations in its fifth iteration (59 after the first), in 40 minutes
+and with a peak of 44 GB, and left no net unrouted and no antenna violation. On parasitics extracted from the result
+the flow reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Hold ECO
+     - Trial
+   * - setup at SS, function
+     - +5.1 ps
+     - +5.1 ps
+   * - hold at FF
+     - -3.2 ps (3 endpoints)
+     - +3.8 ps
+   * - slew pins over the limit
+     - 1 (349 ps)
+     - 0
+
+These are the flow's figures only. The trial has no sign-off, and its script is not yet a stage of the flow.
+
 What failed or was not checked
 ------------------------------
 
-- Sign-off, the final stage, the GDS, the views and the own checks did not run on this database.
+- Sign-off and the own checks did not run on this database, and the views check was not read.
 - The die of 65,111 um2 meets the goal by the floorplan log, but no sign-off has read it.
-- The hold and slew misses above need an ECO with new wires on the routed database. The flow has no such stage yet.
+- The hold and slew misses above need an ECO with new wires on the routed database. The trial shows one, but the
+  flow has no such stage yet.

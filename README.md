@@ -93,7 +93,8 @@ Open:
   laid out the frozen core (die 65,111 um2) through the hold ECO, but its sign-off has not run, and on its database
   the flow reads hold at FF -3.2 ps on three `axil_clk` to `clk` paths of the control unit, whose cells are all RVT
   already, and one slew pin of 349 ps on a tie net that reaches eight link-RAM inputs. Both need an ECO with new
-  wires, which the flow does not have yet (run record "Eighth closure run").
+  wires. A trial script outside the flow cleared both in the flow's view (hold at FF +3.8 ps, no slew pin), but the
+  flow has no such stage yet (run record "Eighth closure run").
 - Hold at FF is met by +0.2 ps on an address input of pipe 2's low FIFO macro, an estimate on the typical-only
   view, and eight register endpoints stay under the hold ECO's 5 ps margin because their cells drive paths with no
   setup to spare.
