@@ -273,7 +273,9 @@ fault-floorplan: $(PLACED_ODB)
 	mkdir -p $(FAULTS)
 	! $(CHECK_ENV) CHECK_SETTINGS=tests/faults/pins_wrong_side.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(FAULTS)/pins_wrong_side.log 2>&1
 	grep -q "FAIL settings_pin_sides" $(FAULTS)/pins_wrong_side.log
-	@echo "fault-floorplan: pins on the wrong side rejected"
+	! $(CHECK_ENV) CHECK_SETTINGS=tests/faults/outline_grown.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(FAULTS)/outline_grown.log 2>&1
+	grep -q "FAIL settings_outline" $(FAULTS)/outline_grown.log
+	@echo "fault-floorplan: pins on the wrong side and a core off the frozen outline rejected"
 
 # A database without a clock tree must fail the clock report
 .PHONY: fault-clock

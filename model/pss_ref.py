@@ -90,23 +90,29 @@ class Descriptor:
 # INGRESS GEARBOX
 
 class Ingress:
-    """One pipe: packer, finished-word buffer in flops, single-port word FIFO and head register."""
+    """One pipe: packer, word entries in flops, single-port word FIFO and head register. The entries hold the word
+    being packed, finished words waiting for the FIFO and words read ahead from every eighth FIFO address."""
 
-    def __init__(self, buffer_words):
-        self.buffer_words = buffer_words
+    def __init__(self, entries):
+        self.entries = entries
         self.descriptors = deque()
         self.packing = None
         self.packed_beats = 0
         self.buffer = deque()
         self.fifo = deque()
+        self.write_address = 0
+        self.ahead = 0
         self.head = None
         self.backpressure = Counter()
 
+    def held(self):
+        return len(self.buffer) + self.ahead + (self.packing is not None)
+
     def ready(self):
-        return len(self.buffer) < self.buffer_words and len(self.descriptors) < DESCRIPTORS
+        return self.held() < self.entries and len(self.descriptors) < DESCRIPTORS
 
     def full(self):
-        return len(self.buffer) == self.buffer_words and len(self.fifo) == FIFO_WORDS
+        return self.held() == self.entries and len(self.fifo) == FIFO_WORDS
 
     def refuse(self):
         if len(self.descriptors) == DESCRIPTORS:
@@ -121,16 +127,32 @@ class Ingress:
         self.head = None
         return word
 
-    # The FIFO has one port and a read goes first. Its data lands in the head register, so the word after a
-    # popped head is read in the same cycle and one word a cycle leaves during a drain.
+    # The FIFO has one port: a read for the head goes first, then a write, then a read ahead. A word read ahead is
+    # later sent from its entry, which leaves the port free for a write in that cycle. Each FIFO slot is a list of
+    # word, address and whether the word is held in an entry.
     def move_words(self):
+        port_free = True
         if self.head is None and self.fifo:
-            self.head = self.fifo.popleft()
-            return
-        if self.head is None and self.buffer:
+            word, _, ahead = self.fifo.popleft()
+            self.head = word
+            if ahead:
+                self.ahead -= 1
+            else:
+                port_free = False
+        elif self.head is None and self.buffer:
             self.head = self.buffer.popleft()
+        if not port_free:
+            return
         if self.buffer and len(self.fifo) < FIFO_WORDS:
-            self.fifo.append(self.buffer.popleft())
+            self.fifo.append([self.buffer.popleft(), self.write_address, False])
+            self.write_address = (self.write_address + 1) % FIFO_WORDS
+            return
+        if self.held() < self.entries - 1:
+            for slot in self.fifo:
+                if slot[1] % 8 == 7 and not slot[2]:
+                    slot[2] = True
+                    self.ahead += 1
+                    break
 
     def accept(self, packet, cycle):
         if self.packing is not packet:
@@ -188,9 +210,9 @@ class Park:
 # BLOCK
 
 class Block:
-    def __init__(self, buffer_words=6, hold_cells=HOLD_CELLS, contexts=32,
+    def __init__(self, entries=10, hold_cells=HOLD_CELLS, contexts=32,
                  tick_cycles=0, timeout_ticks=1000, guard_ticks=100):
-        self.pipes = [Ingress(buffer_words) for _ in range(PIPES)]
+        self.pipes = [Ingress(entries) for _ in range(PIPES)]
         self.contexts = [None] * contexts
         self.free_cells = hold_cells
         self.tick_cycles = tick_cycles
@@ -530,13 +552,13 @@ def run(block, sources, cycles):
 
 # BUFFER SIZING
 
-def measure(buffer_words, lengths, load, cycles, warmup, seed):
+def measure(entries, lengths, load, cycles, warmup, seed):
     """Egress beats per kcycle after the warmup, and backpressure as a share of the cycles a beat was offered."""
     generator = random.Random(seed)
     count = cycles // 4 + 8
     packets = [[Packet(p, n, length=lengths(generator)) for n in range(count)] for p in range(PIPES)]
     sources = [Source(list(packets[p]), load=load) for p in range(PIPES)]
-    block = Block(buffer_words=buffer_words)
+    block = Block(entries=entries)
     run(block, sources, warmup)
     beats = block.beats
     run(block, sources, cycles - warmup)
@@ -558,7 +580,8 @@ def overload(lengths, seed):
 def size_buffer():
     cycles = 30000
     warmup = 5000
-    workloads = [("random 64 to 1500 B", lambda g: g.randint(64, 1500)), ("1500 B only", lambda g: 1500)]
+    workloads = [("random 1 to 4096 B", lambda g: g.randint(1, 4096)), ("4096 B only", lambda g: 4096),
+                 ("1500 B only", lambda g: 1500)]
     print(f"{cycles} cycles a run, egress beats per kcycle counted after the first {warmup}.")
     print("Full rate: every pipe offers a beat every cycle. Refused is the share of offered beats that found tready")
     print("low, against the share that the partly filled last word of each packet makes unavoidable.")
@@ -569,15 +592,15 @@ def size_buffer():
         print()
         print(f"{name}, unavoidable refusal at full rate {floor:.2f}%")
         print(f"{'N':>2} {'full rate beats/kcycle':>23} {'refused':>8} {'99% load beats/kcycle':>22} {'refused beats':>14}")
-        for buffer_words in range(1, 10):
-            full_rate, _, share = measure(buffer_words, lengths, None, cycles, warmup, seed=1)
-            below, refused, _ = measure(buffer_words, lengths, 0.99, cycles, warmup, seed=1)
-            print(f"{buffer_words:2} {full_rate:23} {share:7.2f}% {below:22} {refused:14}")
-            if full_rate >= 999 and share <= floor + 0.1 and refused == 0:
-                fits.setdefault(name, buffer_words)
+        for entries in range(6, 14):
+            full_rate, _, share = measure(entries, lengths, None, cycles, warmup, seed=1)
+            below, refused, _ = measure(entries, lengths, 0.99, cycles, warmup, seed=1)
+            print(f"{entries:2} {full_rate:23} {share:7.2f}% {below:22} {refused:14}")
+            if full_rate >= 1000 and share <= floor + 0.1 and refused == 0:
+                fits.setdefault(name, entries)
     print()
     for name, _ in workloads:
-        print(f"smallest N, {name}: {fits.get(name, 'none up to 9')}")
+        print(f"smallest N, {name}: {fits.get(name, 'none up to 13')}")
     return 0 if len(fits) == len(workloads) else 1
 
 

@@ -152,148 +152,201 @@ module pss_ingress (
   );
 
   // WORD BUFFER
-  wire         buffer_remove;
-  wire         buffer_open;
-  wire [4:0]   buffer_place_open;
-  wire [4:0]   buffer_place_held;
-  wire [2:0]   buffer_count;
-  wire [4:0]   buffer_ready;
-  wire [511:0] buffer_word;
-  wire         buffer_last;
-  wire         buffer_whole;
-  wire [5:0]   first_top;
-  wire         first_last;
-  wire         first_whole;
+  localparam ENTRIES = 9;
+  localparam AHEAD = 8;                // eighth addresses in the FIFO
+  localparam ENTRY_BITS = $clog2(ENTRIES + 1);
+  localparam AHEAD_BITS = $clog2(AHEAD + 1);
 
-  pss_ingress_buffer u_buffer (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .beat_write     (data_beat),
-    .beat_lane      (next_lane),
-    .beat_data      (in_data),
-    .beat_allocate  (word_start),
-    .beat_closes    (beat_closes),
-    .beat_last      (beat_end),
-    .beat_whole     (beat_whole),
-    .beat_count     ({next_lane, keep_top}),
-    .remove         (buffer_remove),
-    .open           (buffer_open),
-    .place_open     (buffer_place_open),
-    .place_held     (buffer_place_held),
-    .count          (buffer_count),
-    .place_ready    (buffer_ready),
-    .word           (buffer_word),
-    .word_last      (buffer_last),
-    .word_whole     (buffer_whole),
-    .first_top      (first_top),
-    .first_last     (first_last),
-    .first_whole    (first_whole)
+  wire         packed_remove;
+  wire         ahead_remove;
+  wire         ahead_select;
+  wire         packed_ready;
+  wire         ahead_ready;
+  wire [511:0] buffer_word;
+  wire         packed_last;
+  wire         packed_whole;
+  wire [5:0]   packed_top;
+  wire         ahead_last;
+  wire         ahead_whole;
+  wire [5:0]   ahead_top;
+  wire [255:0] sram_low;
+  wire [255:0] sram_high;
+  reg          ahead_pending;          // word read ahead lands now
+  reg          refill_pending;         // its missing lane lands now
+  wire         missing;
+  wire [1:0]   missing_lane;
+  reg          read_last;
+  reg          read_whole;
+
+  pss_ingress_buffer #(
+    .ENTRIES (ENTRIES),
+    .AHEAD   (AHEAD)
+  ) u_buffer (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .beat_write    (data_beat),
+    .beat_lane     (next_lane),
+    .beat_data     (in_data),
+    .beat_allocate (word_start),
+    .beat_closes   (beat_closes),
+    .beat_last     (beat_end),
+    .beat_whole    (beat_whole),
+    .beat_count    ({next_lane, keep_top}),
+    .land          (ahead_pending),
+    .refill        (refill_pending),
+    .land_word     ({sram_high, sram_low}),
+    .land_last     (read_last),
+    .land_whole    (read_whole),
+    .packed_remove (packed_remove),
+    .ahead_remove  (ahead_remove),
+    .ahead_select  (ahead_select),
+    .packed_ready  (packed_ready),
+    .ahead_ready   (ahead_ready),
+    .missing       (missing),
+    .missing_lane  (missing_lane),
+    .word          (buffer_word),
+    .packed_last   (packed_last),
+    .packed_whole  (packed_whole),
+    .packed_top    (packed_top),
+    .ahead_last    (ahead_last),
+    .ahead_whole   (ahead_whole),
+    .ahead_top     (ahead_top)
   );
 
   // OUTPUT ORDER
-  // Words leave in the order head, parked buffer entries, FIFO, other buffer entries. While the FIFO
-  // is empty the four oldest entries stay parked, so that a pop after a pause needs no macro read.
-  reg          head_valid;
-  reg  [511:0] head_data;
-  reg  [63:0]  head_keep;
-  reg          head_last;
-  reg          read_pending;           // macro read data lands now
-  reg          read_last;
-  reg          read_whole;
-  reg  [6:0]   fifo_count;             // macro words not in the head
-  reg  [5:0]   read_address;
-  reg  [5:0]   write_address;
-  reg  [2:0]   parked;                 // oldest entries ahead of the FIFO
-  reg  [4:0]   write_open;             // write place, open head
-  reg  [4:0]   write_held;             // write place, held head
-  reg          promised;               // write due whatever the pops
-  reg  [127:0] flag_line;              // last and whole flags, newest low
+  // Words leave in FIFO order. The word at every eighth FIFO address (address bits 2:0 all ones)
+  // can be read into an entry ahead of its turn while the FIFO port is idle. When the head later
+  // takes it from the entry, the port is free for a write, so packed words keep moving into the
+  // FIFO while a long packet drains at one word a cycle.
+  reg                  head_valid;
+  reg  [511:0]         head_data;
+  reg  [63:0]          head_keep;
+  reg                  head_last;
+  reg                  read_pending;     // read for the head lands now
+  reg  [6:0]           fifo_count;       // FIFO words not yet in the head
+  reg  [5:0]           next_address;     // oldest of them
+  reg  [5:0]           write_address;
+  reg  [AHEAD_BITS-1:0] ahead_held;      // words read ahead, landed or landing
+  reg  [2:0]           ahead_first;      // octant of the oldest of them
+  reg  [2:0]           ahead_latest;
+  reg  [ENTRY_BITS-1:0] entries_held;    // entries in use or promised to a landing
+  reg  [127:0]         flag_line;        // last and whole flags, newest low
 
   // The pop arrives late, so each choice below is worked out for an open head (empty or popped)
   // and a held head, and the pop picks one.
   wire pop = w_pop & head_valid;
   wire head_open = ~head_valid | w_pop;
   wire fifo_empty = fifo_count == 7'd0;
-  wire count_one = fifo_count == 7'd1;
-  wire count_two = fifo_count == 7'd2;
-  wire parked_any = parked != 3'd0;
-  wire next_in_buffer = parked_any | fifo_empty;
-  wire bypass_ready = next_in_buffer & buffer_ready[0];
-  wire bypass = head_open & bypass_ready;
-  wire land = head_open & read_pending;   // only FIFO words are read
-  wire head_load = bypass | land;
+  wire ahead_any = ahead_held != {AHEAD_BITS{1'b0}};
+  wire next_ahead = (next_address[2:0] == 3'd7) & (next_address[5:3] == ahead_first) & ahead_any;
+  wire take_ahead = head_open & next_ahead & ahead_ready;
+  wire land = head_open & read_pending;
+  wire bypass = head_open & fifo_empty & packed_ready;
+  wire head_load = take_ahead | land | bypass;
+  wire advance = take_ahead | land;
 
   // FIFO PORT
-  // A read lands one cycle later and is dropped, to be read again, if the head is not free then.
-  // Reads go out only when a pop is likely next cycle, and writes take the cycles left over.
-  wire       last_landing = read_pending & count_one;
-  wire [6:0] fifo_left = fifo_count - {6'd0, land};
-  wire       fifo_left_empty = fifo_empty | (head_open & last_landing);
-  wire [2:0] parked_left = parked - {2'b00, bypass & parked_any};
-  wire       next_in_fifo_open = (parked == {2'b00, bypass_ready}) & ~fifo_empty & ~last_landing;
-  wire       next_in_fifo_held = ~parked_any & ~fifo_empty;
-  wire       fifo_read = ~promised & (head_open ? next_in_fifo_open : next_in_fifo_held & desc_pop);
-  wire [5:0] read_after = read_address + 6'd1;
-  wire [5:0] read_next = land ? read_after : read_address;
+  // A read for the head lands one cycle later and is dropped, to be read again, if the head is not
+  // free then. Reads for the head go first, then the read that completes a word read ahead, then
+  // writes, then reads ahead.
+  wire       advance_open = (next_ahead & ahead_ready) | read_pending;
+  wire [5:0] after_open = next_address + {5'd0, advance_open};
+  wire [6:0] left_open = fifo_count - {6'd0, advance_open};
+  wire       covered_open = (after_open[2:0] == 3'd7) & (after_open[5:3] == ahead_first) & ahead_any;
+  wire       read_open = (left_open != 7'd0) & ~covered_open;
+  wire       read_held = desc_pop & ~fifo_empty & ~next_ahead;
+  wire       fifo_read = head_open ? read_open : read_held;
+  wire [5:0] read_address = head_open ? after_open : next_address;
 
-  wire write_ready = head_open ? |(write_open & buffer_ready) : |(write_held & buffer_ready);
-  wire fifo_write = ~fifo_read & ~bypass & ~fifo_count[6] & write_ready;
-  wire park = fifo_write & fifo_left_empty;
+  // MISSING LANE
+  // The word is read again, ahead of any write, once the next beat cannot take the missing lane.
+  // After three cycles without one, the next beat waits instead, so that the read cannot be held off.
+  reg  [5:0] land_address;             // latest word read ahead
+  reg  [1:0] refill_wait;
+  wire       refill_free = ~fifo_read & ~ahead_pending & ~refill_pending & missing;
+  wire       lane_clear = lane_after != missing_lane;
+  wire       refill_read = refill_free & (lane_clear | (refill_wait == 2'd3));
+  wire       refill_blocks = refill_read & ~lane_clear;
 
-  assign buffer_remove = bypass | fifo_write;
-  assign buffer_open = head_open;
-  assign buffer_place_open = bypass_ready ? 5'b00001 : write_open;
-  assign buffer_place_held = write_held;
+  always @(posedge clk) begin
+    if (rst)
+      refill_wait <= 2'd0;
+    else if (~missing | refill_read)
+      refill_wait <= 2'd0;
+    else if (refill_free & (refill_wait != 2'd3))
+      refill_wait <= refill_wait + 2'd1;
+  end
 
-  // PROMISED WRITE
-  // When the last FIFO word is read while the buffer is full, the next cycle's write is promised
-  // now, because that cycle needs no read and cannot bypass. Only a read asked for by a descriptor
-  // pop alone gives way to it.
-  wire [2:0] buffer_count_next = buffer_count + {2'b00, word_start} - {2'b00, buffer_remove};
-  wire       buffer_full_next = buffer_count_next == 3'd6;
-  wire       one_left = (count_one & ~land) | (count_two & land);
-  wire       promise = fifo_read & one_left & buffer_full_next;
+  // A packed word is not written while an open head empties the FIFO, because the head takes it
+  // straight from its entry in the next cycle.
+  wire fifo_write = ~fifo_read & ~refill_read & ~bypass & ~take_ahead & packed_ready & ~fifo_count[6] &
+                    ~(head_open & (left_open == 7'd0));
 
-  // WRITE PLACES
-  // A write parks the four entries ahead of it when the FIFO is empty and goes behind them
-  // otherwise. The places are one-hot flops because they steer the 512-bit read mux.
-  wire [2:0] parked_next = park ? 3'd4 : parked_left;
-  wire [6:0] fifo_count_next = fifo_left + {6'd0, fifo_write};
-  wire       empty_next = ~fifo_write & (fifo_empty | (land & count_one));
-  wire       one_next = (fifo_empty & fifo_write) | (count_one & (land == fifo_write)) | (count_two & land & ~fifo_write);
-  wire       last_landing_next = fifo_read & one_next;
-  wire [4:0] parked_place = 5'd1 << parked_next;
-  wire [4:0] write_open_next = (parked_next != 3'd0) ? parked_place : ((empty_next | last_landing_next) ? 5'b10000 : 5'b00001);
-  wire [4:0] write_held_next = (parked_next != 3'd0) ? parked_place : (empty_next ? 5'b10000 : 5'b00001);
+  // READ AHEAD
+  // The next eighth address after the latest word read ahead, or the first one at least two words
+  // past the head's next word, which a read for the head may already be fetching.
+  wire [2:0]            ahead_octant = ahead_any ? ahead_latest + 3'd1 : next_address[5:3] + {2'b00, next_address[2:1] == 2'b11};
+  wire [5:0]            ahead_address = {ahead_octant, 3'b111};
+  wire [5:0]            ahead_distance = ahead_address - next_address;
+  wire [ENTRY_BITS+1:0] entries_wanted = {2'b00, entries_held} + {{(ENTRY_BITS+1){1'b0}}, word_start} + 2;
+  wire                  ahead_room = (ahead_held != AHEAD) & (entries_wanted <= ENTRIES);
+  wire                  ahead_in_fifo = (ahead_distance >= 6'd2) & ({1'b0, ahead_distance} < fifo_count);
+  wire                  ahead_read = ~fifo_read & ~fifo_write & ~ahead_pending & ~missing & ahead_room & ahead_in_fifo;
+
+  always @(posedge clk)
+    if (ahead_read)
+      land_address <= ahead_address;
+
+  assign packed_remove = fifo_write | bypass;
+  assign ahead_remove = take_ahead;
+  assign ahead_select = take_ahead;
+
+  wire [6:0]            fifo_count_next = fifo_count - {6'd0, advance} + {6'd0, fifo_write};
+  wire [ENTRY_BITS-1:0] entries_held_next = entries_held + {{(ENTRY_BITS-1){1'b0}}, word_start} +
+                                            {{(ENTRY_BITS-1){1'b0}}, ahead_read} - {{(ENTRY_BITS-1){1'b0}}, packed_remove} -
+                                            {{(ENTRY_BITS-1){1'b0}}, ahead_remove};
+  wire                  entries_full_next = entries_held_next == ENTRIES;
 
   always @(posedge clk) begin
     if (rst) begin
       fifo_count <= 7'd0;
-      read_address <= 6'd0;
+      next_address <= 6'd0;
       write_address <= 6'd0;
-      parked <= 3'd0;
-      write_open <= 5'b10000;
-      write_held <= 5'b10000;
+      ahead_held <= {AHEAD_BITS{1'b0}};
+      ahead_first <= 3'd0;
+      ahead_latest <= 3'd0;
+      entries_held <= {ENTRY_BITS{1'b0}};
       read_pending <= 1'b0;
-      promised <= 1'b0;
+      ahead_pending <= 1'b0;
+      refill_pending <= 1'b0;
     end else begin
       fifo_count <= fifo_count_next;
-      read_address <= read_next;
+      next_address <= next_address + {5'd0, advance};
       write_address <= write_address + {5'd0, fifo_write};
-      parked <= parked_next;
-      write_open <= write_open_next;
-      write_held <= write_held_next;
+      ahead_held <= ahead_held + {{(AHEAD_BITS-1){1'b0}}, ahead_read} - {{(AHEAD_BITS-1){1'b0}}, take_ahead};
+      entries_held <= entries_held_next;
       read_pending <= fifo_read;
-      promised <= promise;
+      ahead_pending <= ahead_read;
+      refill_pending <= refill_read;
+
+      if (take_ahead)
+        ahead_first <= ahead_first + 3'd1;
+      else if (ahead_read & ~ahead_any)
+        ahead_first <= ahead_octant;
+
+      if (ahead_read)
+        ahead_latest <= ahead_octant;
     end
   end
 
   // WORD FLAGS
-  // The flags move one place at each write, so the oldest macro word has its flags at the place
-  // given by the FIFO count.
+  // The flags move one place at each write, so a macro word has its flags at the place given by
+  // its distance from the newest word.
   wire       flag_clock;
-  wire [5:0] flag_place = land ? fifo_count[5:0] - 6'd2 : fifo_count[5:0] - 6'd1;
+  wire       sram_read = fifo_read | ahead_read | refill_read;
+  wire [5:0] sram_read_address = fifo_read ? read_address : (ahead_read ? ahead_address : land_address);
+  wire [5:0] flag_place = write_address - sram_read_address - 6'd1;
 
   pss_clock_gate u_flag_gate (
     .clk         (clk),
@@ -303,19 +356,17 @@ module pss_ingress (
   );
 
   always @(posedge flag_clock)
-    flag_line <= {flag_line[125:0], buffer_whole, buffer_last};
+    flag_line <= {flag_line[125:0], packed_whole, packed_last};
 
   always @(posedge clk)
-    if (fifo_read) begin
+    if (fifo_read | ahead_read) begin
       read_last <= flag_line[2*flag_place];
       read_whole <= flag_line[2*flag_place+1];
     end
 
   // FIFO MACROS
-  wire         sram_enable = fifo_read | fifo_write;
-  wire [5:0]   sram_address = fifo_read ? read_next : write_address;
-  wire [255:0] sram_low;
-  wire [255:0] sram_high;
+  wire       sram_enable = sram_read | fifo_write;
+  wire [5:0] sram_address = sram_read ? sram_read_address : write_address;
 
   pss_sram_64x256 u_sram_low (
     .clk        (clk),
@@ -336,14 +387,16 @@ module pss_ingress (
   );
 
   // HEAD REGISTER
-  // The macro read data passes one 2-to-1 mux into the head. The keep of a bypassed word comes from
-  // the oldest entry directly, off the late pop path.
+  // The macro read data passes one 2-to-1 mux into the head. The keep of a word from an entry
+  // comes from that entry's top bits directly, off the late pop path.
   wire         head_clock;
-  wire [511:0] head_source = ({512{bypass}} & buffer_word) | ({512{land}} & {sram_high, sram_low});
-  wire         source_last = (bypass & first_last) | (land & read_last);
-  wire [63:0]  first_mask = ~({64{1'b1}} << ({1'b0, first_top} + 7'd1));
+  wire [511:0] head_source = ({512{land}} & {sram_high, sram_low}) | ({512{take_ahead | bypass}} & buffer_word);
+  wire         source_last = land ? read_last : (take_ahead ? ahead_last : packed_last);
+  wire [63:0]  packed_mask = ~({64{1'b1}} << ({1'b0, packed_top} + 7'd1));
+  wire [63:0]  ahead_mask = ~({64{1'b1}} << ({1'b0, ahead_top} + 7'd1));
   wire [63:0]  read_mask = ~({64{1'b1}} << ({1'b0, sram_high[255:250]} + 7'd1));
-  wire [63:0]  first_keep = first_whole ? {64{1'b1}} : first_mask;
+  wire [63:0]  packed_keep = packed_whole ? {64{1'b1}} : packed_mask;
+  wire [63:0]  ahead_keep = ahead_whole ? {64{1'b1}} : ahead_mask;
   wire [63:0]  read_keep = read_whole ? {64{1'b1}} : read_mask;
 
   pss_clock_gate u_head_gate (
@@ -356,7 +409,7 @@ module pss_ingress (
   always @(posedge head_clock) begin
     head_data <= head_source;
     head_last <= source_last;
-    head_keep <= ({64{bypass}} & first_keep) | ({64{land}} & read_keep);
+    head_keep <= land ? read_keep : (take_ahead ? ahead_keep : packed_keep);
   end
 
   always @(posedge clk) begin
@@ -370,8 +423,8 @@ module pss_ingress (
   // The port opens for a beat only when the beat it lands behind can be taken at the same edge, so
   // the input register never overflows.
   wire needs_entry = lane_after == 2'd0;
-  wire entry_short = needs_entry & buffer_full_next & ~promise;
-  wire take_ready_next = ~entry_short & ~(~open_after & descriptor_full_next);
+  wire entry_short = needs_entry & entries_full_next;
+  wire take_ready_next = ~entry_short & ~refill_blocks & ~(~open_after & descriptor_full_next);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -381,7 +434,7 @@ module pss_ingress (
     end else begin
       take_ready <= take_ready_next;
       port_ready <= port_open & take_ready_next;
-      full_flag <= buffer_full_next & fifo_count_next[6];
+      full_flag <= entries_full_next & fifo_count_next[6];
     end
   end
 

@@ -1,5 +1,8 @@
-// Word buffer of one ingress pipe, with six entries kept in arrival order.
-module pss_ingress_buffer (
+// Word entries of one ingress pipe, shared by packed words and words read ahead from the FIFO.
+module pss_ingress_buffer #(
+  parameter ENTRIES = 10,
+  parameter AHEAD = 8
+) (
   input  wire         clk,
   input  wire         rst,
   input  wire         scan_en,
@@ -11,177 +14,242 @@ module pss_ingress_buffer (
   input  wire         beat_last,
   input  wire         beat_whole,
   input  wire [5:0]   beat_count,         // bytes less one of a partial word
-  input  wire         remove,
-  input  wire         open,               // head empty or popped
-  input  wire [4:0]   place_open,         // one-hot place read out when open
-  input  wire [4:0]   place_held,         // one-hot place read out otherwise
-  output wire [2:0]   count,
-  output wire [4:0]   place_ready,        // finished words in places 0 to 4
+  input  wire         land,               // word read ahead arrives
+  input  wire         refill,             // its missing lane arrives
+  input  wire [511:0] land_word,
+  input  wire         land_last,
+  input  wire         land_whole,
+  input  wire         packed_remove,      // oldest packed word leaves
+  input  wire         ahead_remove,       // oldest word read ahead leaves
+  input  wire         ahead_select,       // read mux shows the oldest word read ahead
+  output wire         packed_ready,       // oldest packed word finished
+  output wire         ahead_ready,        // oldest word read ahead complete
+  output wire         missing,            // a word read ahead lacks one lane
+  output wire [1:0]   missing_lane,
   output wire [511:0] word,
-  output wire         word_last,
-  output wire         word_whole,
-  output wire [5:0]   first_top,          // oldest entry, for the head keep
-  output wire         first_last,
-  output wire         first_whole
+  output wire         packed_last,
+  output wire         packed_whole,
+  output wire [5:0]   packed_top,
+  output wire         ahead_last,
+  output wire         ahead_whole,
+  output wire [5:0]   ahead_top
 );
 
-  reg  [5:0]  used;
-  reg  [35:0] order;                   // one-hot entry per place, oldest low
-  reg  [2:0]  length;
-  reg  [5:0]  packing;                 // latest beat's entry, one-hot
-  reg         tail_open;               // youngest entry still packing
-  reg  [5:0]  last_flags;
-  reg  [5:0]  whole_flags;
-  wire [3071:0] entry_bus;
+  localparam PLACE_BITS = $clog2(ENTRIES + 1);
+  localparam AHEAD_BITS = $clog2(AHEAD + 1);
 
-  // READ SELECT
-  reg  [5:0] selected_open;
-  reg  [5:0] selected_held;
-  integer pick;
-  always @* begin
-    selected_open = 6'd0;
-    selected_held = 6'd0;
-    for (pick = 0; pick < 5; pick = pick + 1) begin
-      selected_open = selected_open | ({6{place_open[pick]}} & order[6*pick +: 6]);
-      selected_held = selected_held | ({6{place_held[pick]}} & order[6*pick +: 6]);
-    end
-  end
+  reg  [ENTRIES-1:0]         used;
+  reg  [ENTRIES*ENTRIES-1:0] packed_order;     // one-hot entry per place, oldest low
+  reg  [PLACE_BITS-1:0]      packed_length;
+  reg  [ENTRIES*AHEAD-1:0]   ahead_order;
+  reg  [AHEAD_BITS-1:0]      ahead_length;
+  reg  [ENTRIES-1:0]         packing;          // latest beat's entry
+  reg                        tail_open;        // youngest packed entry still packing
+  reg  [ENTRIES-1:0]         complete;         // read-ahead word fully written
+  reg  [ENTRIES-1:0]         last_flags;
+  reg  [ENTRIES-1:0]         whole_flags;
+  wire [512*ENTRIES-1:0]     entry_bus;
 
-  wire [5:0] selected = open ? selected_open : selected_held;
-  wire [4:0] place = open ? place_open : place_held;
-  wire [5:0] removed = {6{remove}} & selected;
+  wire [ENTRIES-1:0] packed_first = packed_order[ENTRIES-1:0];
+  wire [ENTRIES-1:0] ahead_first = ahead_order[ENTRIES-1:0];
 
-  // FREE ENTRY
-  // An entry read out for the FIFO at this edge can take a new beat at the same edge.
-  wire [5:0] free = ~used | removed;
-  reg  [5:0] free_entry;
+  // FREE ENTRIES
+  // Beats take the lowest free entry and words read ahead the highest. The caller keeps two free
+  // whenever both can arrive in one cycle.
+  reg [ENTRIES-1:0] beat_entry;
+  reg [ENTRIES-1:0] land_entry;
   integer candidate;
   always @* begin
-    free_entry = 6'd0;
-    for (candidate = 5; candidate >= 0; candidate = candidate - 1)
-      if (free[candidate])
-        free_entry = 6'd1 << candidate;
+    beat_entry = {ENTRIES{1'b0}};
+    land_entry = {ENTRIES{1'b0}};
+    for (candidate = ENTRIES - 1; candidate >= 0; candidate = candidate - 1)
+      if (~used[candidate])
+        beat_entry = {{(ENTRIES-1){1'b0}}, 1'b1} << candidate;
+    for (candidate = 0; candidate < ENTRIES; candidate = candidate + 1)
+      if (~used[candidate])
+        land_entry = {{(ENTRIES-1){1'b0}}, 1'b1} << candidate;
   end
 
-  wire [5:0] fill = (beat_lane == 2'd0) ? free_entry : packing;
-  wire       partial_close = beat_closes & ~beat_whole;
+  wire [ENTRIES-1:0] fill = (beat_lane == 2'd0) ? beat_entry : packing;
+  wire [ENTRIES-1:0] landing = {ENTRIES{land}} & land_entry;
+  wire               partial_close = beat_closes & ~beat_whole;
+
+  // MISSING LANE
+  // A word read ahead shares each lane's input with the beats. The lane that a beat takes in the
+  // cycle the word arrives is left out, and the caller reads the word again for that lane alone.
+  reg  [1:0]         gap_lane;
+  reg  [ENTRIES-1:0] gap_entry;
+  reg                gap_valid;
+
+  always @(posedge clk)
+    if (land & beat_write) begin
+      gap_lane <= beat_lane;
+      gap_entry <= land_entry;
+    end
+
+  always @(posedge clk) begin
+    if (rst)
+      gap_valid <= 1'b0;
+    else
+      gap_valid <= (gap_valid & ~refill) | (land & beat_write);
+  end
+
+  // LANE INPUTS
+  wire [511:0] land_padded = {6'd0, land_word[505:0]};
+  wire [3:0]   beat_on;
+  wire [3:0]   land_on;
+  wire [3:0]   refill_on;
+  wire [511:0] lane_input;
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_input
+      localparam [1:0] LANE = lane;
+
+      assign beat_on[lane] = beat_write & (beat_lane == LANE);
+      assign refill_on[lane] = refill & (gap_lane == LANE);
+      assign land_on[lane] = (land & ~beat_on[lane]) | refill_on[lane];
+      assign lane_input[128*lane +: 128] = ({128{land_on[lane]}} & land_padded[128*lane +: 128]) | ({128{beat_on[lane]}} & beat_data);
+    end
+  endgenerate
 
   // ENTRIES
   // Lane 3 stops at bit 505. Bits 511:506 take the beat's top bits, or the byte count less one
   // when the word closes short of 64 bytes, since byte 63 is then unused.
   genvar entry;
-  genvar lane;
+  genvar part;
   generate
-    for (entry = 0; entry < 6; entry = entry + 1) begin : g_entry
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
       wire [505:0] lanes;
       reg  [5:0]   top;
       wire         top_write = beat_write & fill[entry] & ((beat_lane == 2'd3) | partial_close);
 
-      for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
-        localparam [1:0] LANE = lane;
-        localparam WIDTH = (lane == 3) ? 122 : 128;
+      for (part = 0; part < 4; part = part + 1) begin : g_lane
+        localparam WIDTH = (part == 3) ? 122 : 128;
         wire             lane_clock;
         reg  [WIDTH-1:0] data;
+        wire             lane_write = (beat_on[part] & fill[entry]) | (landing[entry] & ~beat_on[part]) |
+                                      (refill_on[part] & gap_entry[entry]);
 
         pss_clock_gate u_gate (
           .clk         (clk),
-          .enable      (beat_write & fill[entry] & (beat_lane == LANE)),
+          .enable      (lane_write),
           .test_enable (scan_en),
           .gated_clk   (lane_clock)
         );
 
         always @(posedge lane_clock)
-          data <= beat_data[WIDTH-1:0];
+          data <= lane_input[128*part +: WIDTH];
 
-        assign lanes[128*lane +: WIDTH] = data;
+        assign lanes[128*part +: WIDTH] = data;
       end
 
       always @(posedge clk)
-        if (top_write)
+        if (landing[entry])
+          top <= land_word[511:506];
+        else if (top_write)
           top <= partial_close ? beat_count : beat_data[127:122];
 
       always @(posedge clk)
-        if (beat_write & fill[entry] & beat_closes) begin
+        if (landing[entry]) begin
+          last_flags[entry] <= land_last;
+          whole_flags[entry] <= land_whole;
+        end else if (beat_write & fill[entry] & beat_closes) begin
           last_flags[entry] <= beat_last;
           whole_flags[entry] <= beat_whole;
         end
+
+      always @(posedge clk) begin
+        if (rst)
+          complete[entry] <= 1'b0;
+        else if (landing[entry])
+          complete[entry] <= ~beat_write;
+        else if (refill & gap_entry[entry])
+          complete[entry] <= 1'b1;
+      end
 
       assign entry_bus[512*entry +: 512] = {top, lanes};
     end
   endgenerate
 
   // ARRIVAL ORDER
-  // Words leave from the oldest five places only, so a removal shifts the younger places down.
-  wire [2:0]  length_kept = length - {2'b00, remove};
-  wire [41:0] order_padded = {6'd0, order};
-  wire [5:0]  at_or_after = {1'b1, place[4] | place[3] | place[2] | place[1] | place[0], place[3] | place[2] | place[1] | place[0], place[2] | place[1] | place[0], place[1] | place[0], place[0]};
-  reg  [35:0] order_next;
+  // Both lists leave from place 0 only, so a removal shifts every place down.
+  wire [PLACE_BITS-1:0] packed_kept = packed_length - {{(PLACE_BITS-1){1'b0}}, packed_remove};
+  wire [AHEAD_BITS-1:0] ahead_kept = ahead_length - {{(AHEAD_BITS-1){1'b0}}, ahead_remove};
+  wire [ENTRIES*(ENTRIES+1)-1:0] packed_padded = {{ENTRIES{1'b0}}, packed_order};
+  wire [ENTRIES*(AHEAD+1)-1:0]   ahead_padded = {{ENTRIES{1'b0}}, ahead_order};
+  reg  [ENTRIES*ENTRIES-1:0]     packed_order_next;
+  reg  [ENTRIES*AHEAD-1:0]       ahead_order_next;
   integer slot;
   always @* begin
-    for (slot = 0; slot < 6; slot = slot + 1) begin
-      if (remove & at_or_after[slot])
-        order_next[6*slot +: 6] = order_padded[6*slot + 6 +: 6];
-      else
-        order_next[6*slot +: 6] = order[6*slot +: 6];
+    for (slot = 0; slot < ENTRIES; slot = slot + 1) begin
+      packed_order_next[ENTRIES*slot +: ENTRIES] = packed_remove ? packed_padded[ENTRIES*(slot+1) +: ENTRIES] :
+                                                                   packed_order[ENTRIES*slot +: ENTRIES];
+      if (beat_allocate & (packed_kept == slot[PLACE_BITS-1:0]))
+        packed_order_next[ENTRIES*slot +: ENTRIES] = beat_entry;
+    end
 
-      if (beat_allocate & (length_kept == slot[2:0]))
-        order_next[6*slot +: 6] = free_entry;
+    for (slot = 0; slot < AHEAD; slot = slot + 1) begin
+      ahead_order_next[ENTRIES*slot +: ENTRIES] = ahead_remove ? ahead_padded[ENTRIES*(slot+1) +: ENTRIES] :
+                                                                 ahead_order[ENTRIES*slot +: ENTRIES];
+      if (land & (ahead_kept == slot[AHEAD_BITS-1:0]))
+        ahead_order_next[ENTRIES*slot +: ENTRIES] = land_entry;
     end
   end
+
+  wire [ENTRIES-1:0] removed = ({ENTRIES{packed_remove}} & packed_first) | ({ENTRIES{ahead_remove}} & ahead_first);
 
   always @(posedge clk) begin
     if (rst) begin
-      used <= 6'd0;
-      order <= 36'd0;
-      length <= 3'd0;
-      packing <= 6'd0;
+      used <= {ENTRIES{1'b0}};
+      packed_order <= {(ENTRIES*ENTRIES){1'b0}};
+      packed_length <= {PLACE_BITS{1'b0}};
+      ahead_order <= {(ENTRIES*AHEAD){1'b0}};
+      ahead_length <= {AHEAD_BITS{1'b0}};
+      packing <= {ENTRIES{1'b0}};
       tail_open <= 1'b0;
     end else begin
-      used <= (used & ~removed) | ({6{beat_allocate}} & free_entry);
-      order <= order_next;
-      length <= length_kept + {2'b00, beat_allocate};
+      used <= (used & ~removed) | ({ENTRIES{beat_allocate}} & beat_entry) | landing;
+      packed_order <= packed_order_next;
+      packed_length <= packed_kept + {{(PLACE_BITS-1){1'b0}}, beat_allocate};
+      ahead_order <= ahead_order_next;
+      ahead_length <= ahead_kept + {{(AHEAD_BITS-1){1'b0}}, land};
       tail_open <= (beat_allocate | tail_open) & ~(beat_write & beat_closes);
 
       if (beat_allocate)
-        packing <= free_entry;
+        packing <= beat_entry;
     end
   end
 
-  // FINISHED PLACES
-  // A word is finished from the cycle after its closing beat is written.
-  wire [2:0] youngest = length - 3'd1;
-
-  genvar ready_place;
-  generate
-    for (ready_place = 0; ready_place < 5; ready_place = ready_place + 1) begin : g_ready
-      assign place_ready[ready_place] = (ready_place < length) & ~(tail_open & (youngest == ready_place));
-    end
-  endgenerate
+  // A packed word is finished from the cycle after its closing beat is written
+  assign packed_ready = (packed_length != {PLACE_BITS{1'b0}}) & ~(tail_open & (packed_length == 1));
+  assign ahead_ready = (ahead_length != {AHEAD_BITS{1'b0}}) & |(ahead_first & complete);
+  assign missing = gap_valid;
+  assign missing_lane = gap_lane;
 
   // READ MUX
-  reg [511:0] word_select;
+  wire [ENTRIES-1:0] selected = ahead_select ? ahead_first : packed_first;
+  reg  [511:0] word_select;
+  reg  [5:0]   packed_top_select;
+  reg  [5:0]   ahead_top_select;
   integer source;
   always @* begin
     word_select = 512'd0;
-    for (source = 0; source < 6; source = source + 1)
+    packed_top_select = 6'd0;
+    ahead_top_select = 6'd0;
+    for (source = 0; source < ENTRIES; source = source + 1) begin
       word_select = word_select | ({512{selected[source]}} & entry_bus[512*source +: 512]);
+      packed_top_select = packed_top_select | ({6{packed_first[source]}} & entry_bus[512*source+506 +: 6]);
+      ahead_top_select = ahead_top_select | ({6{ahead_first[source]}} & entry_bus[512*source+506 +: 6]);
+    end
   end
 
-  // OLDEST ENTRY
-  reg [5:0] top_select;
-  integer oldest;
-  always @* begin
-    top_select = 6'd0;
-    for (oldest = 0; oldest < 6; oldest = oldest + 1)
-      top_select = top_select | ({6{order[oldest]}} & entry_bus[512*oldest+506 +: 6]);
-  end
-
-  assign count = length;
   assign word = word_select;
-  assign word_last = |(selected & last_flags);
-  assign word_whole = |(selected & whole_flags);
-  assign first_top = top_select;
-  assign first_last = |(order[5:0] & last_flags);
-  assign first_whole = |(order[5:0] & whole_flags);
+  assign packed_last = |(packed_first & last_flags);
+  assign packed_whole = |(packed_first & whole_flags);
+  assign packed_top = packed_top_select;
+  assign ahead_last = |(ahead_first & last_flags);
+  assign ahead_whole = |(ahead_first & whole_flags);
+  assign ahead_top = ahead_top_select;
 
 endmodule

@@ -47,11 +47,14 @@
     run_cycles(3000);
     window_start = cycle;
     beats_start = egress_beats;
-    run_cycles(6001);
+    run_cycles(8000);
     window = cycle - window_start;
     beats = egress_beats - beats_start;
     $display("DR-1 4096-byte packets: %0d egress beats per kcycle over %0d cycles (target 1000)", (1000 * beats) / window,
              window);
+    if ((1000 * beats) / window < 1000) begin
+      fail($sformatf("4096-byte packets at full rate give %0d egress beats per kcycle, below 1000", (1000 * beats) / window));
+    end
 
     // whole range, a quarter in whole words
     background_min_length = 1;
