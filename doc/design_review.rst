@@ -22,12 +22,13 @@ First review
        for 16 to 24 cycles while the gearbox has one word of space, and the egress falls to about 870 beats per
        kcycle.
      - serious
-     - The gearbox keeps up to six finished words in flops while its FIFO is read, sized by the reference model.
-       They cover packets up to about 1,792 bytes. Longer packets, which the interface allows up to 4,096 bytes,
-       still lose rate. Two to five more entries a pipe with reads ahead would carry them, but their 1,800 to
-       4,600 um2 do not fit the frozen outline at 56%, so this stays open (specification, Data path).
-     - ``test=workload`` (``egress_beats_per_kcycle`` over 1 to 4,096 bytes, and a phase of 4,096-byte packets on
-       all four pipes), ``test=backpressure`` (1,500-byte packets at full rate)
+     - The gearbox keeps nine word entries in flops, shared by finished words and words read ahead from every
+       eighth FIFO address, so a word sent from an entry frees the FIFO port for a write during a drain
+       (specification, Data path). Four pipes at full rate give one beat a cycle with packets of one length up to
+       4,096 bytes. Over random lengths of 1 to 4,096 bytes the egress stays at 997, because a packet is cut
+       through when no pipe has a complete one at its head.
+     - ``test=workload`` (a phase of 4,096-byte packets on all four pipes that fails below 1000, and
+       ``egress_beats_per_kcycle`` over 1 to 4,096 bytes), ``test=backpressure`` (1,500-byte packets at full rate)
    * - DR-2
      - The last barrier arrives while a 24-beat packet is granted, and the marker leaves 26 cycles later. Four
        completions in one cycle also queue behind a five-cycle build.
@@ -138,6 +139,46 @@ Second review
      - minor
      - ``rst_n`` is asserted with the resets of both stream neighbours (integration notes).
      - ``test=reset_core``
+
+Review of the reads ahead
+-------------------------
+
+The word entries with reads ahead (specification, Data path) changed the gearbox after the plan, and were reviewed
+against the requirements and the specification by a reviewer who had no part in them. The reviewer worked the FIFO
+order, the read-ahead bookkeeping, the entry count, the missing lane, the flags, deadlock, a core reset in mid-packet
+and the latency through a bench of the ingress alone and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RA-1
+     - Four pipes at full rate with lengths drawn from 2,049 to 4,096 bytes (seed 2) give 992 egress beats per
+       kcycle, and 994 from 3,000 to 4,096 bytes. Whenever a port holds ``tready`` low all nine entries are held,
+       in 30 to 70% of those cycles with the FIFO below 64 words, and words read ahead then hold 3.9 to 6.3 entries on
+       average, although the FIFO still holds them.
+     - serious
+     - None found. Giving the newest word read ahead back when every entry is held gave 989, 986 and 989 on the
+       mixed lengths and 997 at 4,096 bytes. Keeping two entries for packed words gave 994, 993 and 994. The miss
+       stands in the pending list with the workload figure.
+     - run record "Ingress reads ahead"; ``test=workload`` (``egress_beats_per_kcycle``)
+   * - RA-2
+     - The specification's Data path and Sizes and margins still gave six entries and no reads ahead.
+     - minor
+     - Both sections describe the nine entries and the reads ahead.
+     - none needed
+   * - RA-3
+     - The keep of a word read for the head is decoded from the macro's top bits (an increment, a shift decode and
+       the whole-word select) before the source select, so that path passes more than one mux after the macro. The
+       path predates the reads ahead.
+     - minor
+     - None. The decode is six bits wide and is judged on the routed timing.
+     - ``signoff`` slack and the SRAM path report
 
 Model findings
 --------------

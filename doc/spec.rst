@@ -8,7 +8,7 @@ have reached the egress head, it sends the GTP-U end marker on the old tunnel an
 order. One instance serves one 400 GbE port, and the DPU carries two.
 
 The block is one flat level, ``contrail_pss``, in ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C). It contains 14 SRAM
-macros and about 74,000 standard cells from the yield-approved cell list. The behaviour at the ports and registers is
+macros and about 92,000 standard cells from the yield-approved cell list. The behaviour at the ports and registers is
 given in the interface specification.
 
 Units
@@ -23,8 +23,8 @@ Units
      - Storage
    * - Ingress gearbox, four copies
      - ``pss_ingress``
-     - registers the pipe, packs four beats into a 512-bit word, keeps a descriptor FIFO, buffers finished words while
-       its FIFO is read, holds the head word and the two head descriptors in flops
+     - registers the pipe, packs four beats into a 512-bit word, keeps a descriptor FIFO, holds finished words and
+       words read ahead from its FIFO in shared entries, holds the head word and the two head descriptors in flops
      - two ``fakeram7_64x256`` per pipe (64 words of 512 bits)
    * - Egress head and arbiter
      - ``pss_egress``
@@ -53,29 +53,37 @@ Data path
 
 Data flows from west to east. Each ingress gearbox registers its pipe at the port, packs four 128-bit beats into a
 512-bit word and writes finished words into a FIFO of two ``fakeram7_64x256`` side by side. The FIFO is single port.
-Draining it at one word a cycle leaves no cycle for writes (640 bits a cycle of demand against 512), so reads have
-priority and the gearbox holds up to six finished words in flops meanwhile. Six words cover a 1,500-byte packet
-drained whole, which takes 24 words at one a cycle while the gearbox closes one word every four cycles. The reference
-model confirms the size (see Sizes and margins). With the head register they cover packets up to about 1,792 bytes. A
-longer packet drained whole closes more words than the gearbox holds, and its pipe then holds ``tready`` low, so with
-lengths up to the interface's 4,096 bytes the egress falls below one beat a cycle. The bench's workload run measures
-911 beats per kcycle over 1 to 4,096 bytes (seed 1) and 895 with 4,096-byte packets on all four pipes.
+Draining it at one word a cycle leaves no cycle for writes (640 bits a cycle of demand against 512), so the gearbox
+keeps nine 512-bit word entries in flops beside it, and the head word in a register. An entry holds the word being
+packed, a finished word waiting for the FIFO, or a word read ahead from the FIFO. Words leave in FIFO order.
 
-Holding the words that close during a 64-word drain takes about 16 entries a pipe. With all four pipes at full rate,
-however, a pipe drains in about one cycle of four, and its macros are idle in most cycles between its turns. Words of
-the next complete packet can be read into the entries then, and each word later sent from an entry leaves a macro
-cycle free for one write during the drain. With one word in eight read ahead, about eight words are held in flops
-through a 64-word drain. With the word being packed, the head register and a margin, one beat a cycle with 4,096-byte
-packets then needs about 9 to 12 words of flops a pipe, two to five entries more than six. These figures are
-estimates, and no RTL with reads ahead has been written. An entry costs about 900 cells and 230 um2 after scan
-replacement (the word buffer synthesized alone with the approved cells), so the four pipes would take some 7,200 to
-18,000 cells and 1,800 to 4,600 um2 more, before the read-ahead control. The cells fit the size ceiling of 96,000,
-but the area does not fit the frozen outline. It would raise the starting utilization from 56.1% to about 59 to 64%,
-and a core held at 56% would give a die of about 68,600 to 73,800 um2 against the die goal of at most 65,112. The
-requirement of one beat a cycle is therefore met only for packets up to about 1,792 bytes.
+The word at every eighth FIFO address (address bits 2:0 all ones) can be read into an entry before its turn, in a
+cycle in which the port is idle. When the head later takes that word from its entry, the port is free in the cycle
+before for one write. With all four pipes at full rate a pipe drains in about one cycle of four, so its port is idle
+in most cycles between its turns. During a 64-word drain the eight words read ahead leave their entries and free eight
+writes, while the gearbox closes 16 words. The other eight wait in entries, so about eight entries are in use through
+the drain besides the word being packed. Between turns the waiting words are written and the next eight words are
+read ahead.
 
-The FIFO is prefetched to deliver one word a cycle while the egress takes them, and the head word is held in a
-register beside the macros.
+The port serves, in this order, a read for the head, a read that completes a word read ahead, a write and a read
+ahead. A read for the head lands one cycle later and is dropped, to be read again, if the head is not free then. A
+word read ahead arrives on the same lane inputs as the beats. A lane that a beat takes in that cycle is left out, and
+the word is read again for that lane in a later free cycle in which the next beat cannot take it. If no such cycle
+comes within three free cycles, the next beat waits one cycle. A new read ahead waits until the word is complete. When
+an open head empties the FIFO, the next finished words go from their entries straight to the head and are not
+written.
+
+The bench's full-rate runs, with all four pipes sending packets of one length back to back, give 1000 egress beats
+per kcycle at 1,920, 2,048, 3,072 and 4,096 bytes. With lengths drawn from 2,049 to 4,096 bytes they give 992
+(seed 2), and the workload run over 1 to 4,096 bytes gives 997 (seed 1). Every
+idle egress cycle in its window falls inside a packet that was cut through because no pipe had a complete packet at
+its head at the grant, so the egress waits for the rest of that packet's beats. At most of those grants no pipe
+holds ``tready`` low. The partly filled last words make the four pipes offer slightly more than one word a cycle, but a
+FIFO of 64 words and nine entries does not keep enough packets in store to have a complete one at some head at every
+packet boundary. With mixed long packets the entries also fill with words read ahead while the FIFO has room, and
+the ports then close (design review, RA-1). The reference model reaches 1000 at 4,096 bytes with ten entries (984 with nine) and 998 over 1 to
+4,096 bytes. Its port schedule is simpler than the RTL's, and the bench figures above are the ones the sign-off goal
+uses.
 
 Each packet has a descriptor (barrier, FAR, version, words so far, complete) in an 8-entry FIFO of flops. The two
 oldest descriptors of each pipe are held in registers, slot 0 (the head) and slot 1. One stage before the grant, the
@@ -250,8 +258,8 @@ Sizes and margins
      - Size
      - Reason
    * - gearbox word entries
-     - 6 words
-     - a 24-word packet drained whole while the gearbox keeps closing words (28 words with the head register)
+     - 9 words
+     - eight in use through a 64-word drain with one word in eight read ahead, and the word being packed
    * - descriptor FIFO
      - 8 descriptors
      - short packets queued while one long packet drains
@@ -271,14 +279,14 @@ Sizes and margins
 Cell count
 ----------
 
-The block is planned at about 74,000 standard cells with 16 contexts and the 14 macros. The requirements give about
-48,000 cells, and the first plan reached that figure with about 370 cells a context and 6,000 a gearbox. The
-synthesized netlist of the frozen RTL has 73,778 cells (68,263 without buffers and ties) and 23,753 flops, of which
-23,650 are on ``clk`` and 103 on ``axil_clk``. A context costs about 700 cells in this egress (the first synthesis
-counted the egress at 30,600 cells with 32 contexts and 19,400 with 16). A gearbox costs about 10,750 cells, most of
-them in its six 512-bit word entries and the head register. The sizing parameter ``NUM_CONTEXTS`` is set to 16, the
-lowest value of the 16 to 32 that the plan allows. No function is cut and no logic is added to reach a figure. The
-sign-off ceiling stays at 96,000 cells.
+The block was planned at about 74,000 standard cells with 16 contexts and the 14 macros, and the word entries with
+reads ahead (section Data path) raised that to about 92,000. The requirements give about 48,000 cells, and the first
+plan reached that figure with about 370 cells a context and 6,000 a gearbox. The synthesized netlist of the present
+RTL has 91,905 cells and 30,566 flops, of which 30,463 are on ``clk`` and 103 on ``axil_clk``. A context costs about
+700 cells in this egress (the first synthesis counted the egress at 30,600 cells with 32 contexts and 19,400 with
+16). A gearbox costs about 15,500 cells, most of them in its nine 512-bit word entries, their read mux and the head
+register. The sizing parameter ``NUM_CONTEXTS`` is set to 16, the lowest value of the 16 to 32 that the plan allows.
+No function is cut and no logic is added to reach a figure. The sign-off ceiling stays at 96,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -290,52 +298,49 @@ sign-off ceiling stays at 96,000 cells.
      - Macros
    * - Ingress gearboxes, four copies
      - ``pss_ingress``
-     - 43,000 (10,750 each)
-     - 17,692 (4,423 each)
+     - 62,008 (15,502 each)
+     - 24,504 (6,126 each)
      - 8
    * - Egress head and arbiter, with the context table
      - ``pss_egress``
-     - 19,337
+     - 19,289
      - 2,772
      - 0
    * - Hold-queue manager
      - ``pss_hold``
-     - 6,621
+     - 6,590
      - 1,205
      - 5
    * - End-marker builder
      - ``pss_marker``
-     - 4,597
+     - 4,598
      - 989
      - 1
    * - Control
      - ``pss_control``
-     - 3,904
-     - 1,095
+     - 3,907
+     - 1,096
      - 0
-   * - Rest (16 buffers, four OR gates and a tie cell at the top level)
+   * - Rest (buffers, OR gates and a tie cell at the top level)
      - ``contrail_pss``
      - 21
      - 0
      - 0
    * - Total
      -
-     - 77,480 (flat netlist 73,778)
-     - 23,753
+     - 96,413 (flat netlist 91,905)
+     - 30,566
      - 14
 
-The flops are counted by name in the netlist that ``make synth`` wrote in the release run (``1_synth.v``, RTL of
-commit c1f2398, see the run record "Release run to GDS and whole sign-off"). The flow synthesizes flat, and each flop
-keeps the hierarchical name of its register, whose first part gives the unit. Sixteen flops have lost their names.
-Their source attribute places them in the occupied flags of ``pss_hold_queues``, and they are counted in the
-hold-queue manager.
+The flops are counted by name in the netlist that ``make synth`` wrote in the ninth closure run (``1_synth.v``, RTL
+of commit 31f55c6, see the run record "Ninth closure run"). The flow synthesizes flat, and each flop keeps the
+hierarchical name of its register, whose first part gives the unit.
 
 The flat netlist cannot be split by unit, so the cells are counted in a second synthesis of the same RTL. It uses the
-same cell list and flow settings, and only the five unit modules keep their hierarchy. It was run on commit aff4821,
-whose RTL is that of the release run. Its units hold 77,480 cells, which is 3,702 (5.0%) more than the flat netlist.
-Only 267 of the extra cells are buffers and ties. The rest is logic that is no longer optimized across the unit
-boundaries. Its flops match the flat count except for one more in the hold-queue manager and one more in the
-end-marker builder. The cell column is the "design hierarchy" part of
+same cell list and flow settings, and only the five unit modules keep their hierarchy. Its units hold 96,413 cells,
+which is 4,508 (4.9%) more than the flat netlist. Only 449 of the extra cells are buffers and ties. The rest is logic
+that is no longer optimized across the unit boundaries, which is also why this count is above the ceiling while the
+netlist is not. The cell column is the "design hierarchy" part of
 ``build/units/reports/asap7/contrail_pss/base/synth_stat.txt``, less the macros of each unit.
 
 The counts come from these commands.
@@ -402,9 +407,11 @@ reset of each unit fans out from a register placed beside it rather than across 
 Floorplan
 ---------
 
-The core is a rectangle of 1.4 to 1 with its long edges to the west and east. It is sized for a starting utilization
+The core is a rectangle of 1.4 to 1 with its long edges to the west and east. It was sized for a starting utilization
 of 56%, measured on the floorplan as the cell area of the netlist after scan replacement (SDFH flops, 0.3645 um2 each)
-plus the macro area, over the core area.
+plus the macro area, over the core area. The outline was then frozen at 208.224 x 291.600 um (die 216.864 x 300.240
+um, 65,111 um2), so the word entries with reads ahead raised the utilization and not the die. The present RTL measures
+62.31% in it.
 
 - The four pipes enter on the west edge, each on a quarter of the edge with pipe 0 at the north. The input registers
   of each pipe are placed behind its pins.
