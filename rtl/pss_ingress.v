@@ -342,11 +342,18 @@ module pss_ingress (
 
   // WORD FLAGS
   // The flags move one place at each write, so a macro word has its flags at the place given by
-  // its distance from the newest word.
+  // its distance from the newest word. The three places that a read can want are looked up from
+  // registers, and the late pop only picks one.
   wire       flag_clock;
   wire       sram_read = fifo_read | ahead_read | refill_read;
   wire [5:0] sram_read_address = fifo_read ? read_address : (ahead_read ? ahead_address : land_address);
-  wire [5:0] flag_place = write_address - sram_read_address - 6'd1;
+  wire [5:0] next_place = fifo_count[5:0] - 6'd1;
+  wire [5:0] after_place = next_place - {5'd0, advance_open};
+  wire [5:0] ahead_place = write_address - ahead_address - 6'd1;
+  wire [1:0] next_flags = {flag_line[2*next_place+1], flag_line[2*next_place]};
+  wire [1:0] after_flags = {flag_line[2*after_place+1], flag_line[2*after_place]};
+  wire [1:0] ahead_flags = {flag_line[2*ahead_place+1], flag_line[2*ahead_place]};
+  wire [1:0] read_flags = ~fifo_read ? ahead_flags : (head_open ? after_flags : next_flags);
 
   pss_clock_gate u_flag_gate (
     .clk         (clk),
@@ -360,8 +367,8 @@ module pss_ingress (
 
   always @(posedge clk)
     if (fifo_read | ahead_read) begin
-      read_last <= flag_line[2*flag_place];
-      read_whole <= flag_line[2*flag_place+1];
+      read_last <= read_flags[0];
+      read_whole <= read_flags[1];
     end
 
   // FIFO MACROS
