@@ -522,6 +522,48 @@
     wait_packet_seen(second, 2000);
   endtask
 
+  // EGRESS HELD OFF
+  // Every pipe sends long packets at full rate while the egress is held, so that its FIFO fills and its
+  // packed words wait in the word entries beside the words read ahead. The releases in between last a
+  // multiple of eight cycles, so that the last word to be read ahead often becomes readable only when the
+  // FIFO is full. Packets whose last word has a single beat complete two words in a row, so that a word can
+  // be waiting in an entry when the FIFO fills and the next word starts.
+  function automatic int held_off_length(input int round);
+    case (round)
+      0: return 4096;
+      1: return 3000;
+      2: return random_range(1, 4096);
+      default: return 64 * random_range(6, 15) + random_range(1, 16);
+    endcase
+  endfunction
+
+  task automatic held_off_cycles(input int round, input int count);
+    repeat (count) begin
+      for (int p = 0; p < PIPES; p++) begin
+        if (pipe_queue[p].size() < 2) begin
+          void'(send_packet(p, 16'(16'h0600 + 16 * p + random_range(0, 3)), 8'(random32()), held_off_length(round)));
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic egress_held_off(input int rounds);
+    set_gaps(0);
+    for (int r = 0; r < rounds; r++) begin
+      set_ready_mode(2);
+      held_off_cycles(r, random_range(600, 1500));
+      repeat (r < 3 ? 8 : 32) begin
+        set_ready_mode(0);
+        held_off_cycles(r, 8 * random_range(1, 3));
+        set_ready_mode(2);
+        held_off_cycles(r, random_range(140, 200));
+      end
+      set_ready_mode(0);
+      wait_egress_idle(16, 4000, "egress held off");
+    end
+  endtask
+
   // TIMEOUTS ON ONE TICK
   // Contexts created within one tick of 2,048 cycles time out together behind a stalled egress, so that more
   // end markers wait than the staging holds. Each has one packet parked on a pipe whose barrier came in.

@@ -1248,6 +1248,11 @@
     watchdog_cycles = cycle + 20000;
     fill_behind_held_packet();
     finish_run("pipe filled behind a held packet");
+
+    // egress held off
+    watchdog_cycles = cycle + 80000;
+    egress_held_off(6);
+    finish_run("egress held off");
   endtask
 
   // CORE RESET
