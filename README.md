@@ -14,19 +14,20 @@ the Contrail-PSS integration notes (all under `doc/`). Run records are under `ru
 
 ## Targets and results
 
-RTL freeze is declared on the RTL of commit c1f2398. Since then `rtl/` has changed in code twice, each time for
-failing tests: the grant stage's two end-marker fixes (run record "End-marker fixes in the grant loop"), and the
-fixes of three port defects in commit 6ce95ad, a stop of the hold buffer behind decided parks, an end marker delayed
-by a timeout marker, and a write split by a core reset (run record "Port defects after release 1.1"). A change to
-the RTL's code needs a reason from a report, a review or a failing test, written in its commit and in `runs/`.
+RTL freeze is declared on the RTL of commit c1f2398. Since then `rtl/` has changed in code three times, each time for
+failing tests: the grant stage's two end-marker fixes (run record "End-marker fixes in the grant loop"), the fixes
+of three port defects in commit 6ce95ad, a stop of the hold buffer behind decided parks, an end marker delayed by a
+timeout marker, and a write split by a core reset (run record "Port defects after release 1.1"), and the gearbox's
+word entries with reads ahead in commits 31f55c6 and 2e73ebe, for the egress rate with packets longer than about
+1,792 bytes (run record "Ingress reads ahead"). A change to the RTL's code needs a reason from a report, a review or a
+failing test, written in its commit and in `runs/`.
 
 The routed and sign-off figures below come from the seventh closure run: `make signoff` in a clean clone, on the RTL
 of commit 6ce95ad with the scripts of commit 5c03961 and the pending list of commit eee597f (run record "Seventh
-closure run"). Its sign-off ends SIGNOFF OPEN in both modes at SS, TT and FF. Two goals stay open on the pending list:
-the egress rate and the die area. The die came out one 0.432 um column wider than the limits' goal, because that
-run's floorplan sized the core from the cell area. Commit 14d7bd2 holds the core at the frozen outline, and CI's
-floorplan check passes with it (56.11%). The eighth closure run laid that floorplan out through the hold ECO without
-a sign-off (run record "Eighth closure run"), so the layout figures below do not come from the present scripts.
+closure run"). That is the last layout that finished. Its sign-off ends SIGNOFF OPEN in both modes at SS, TT and FF,
+with the egress rate and the die area open. The present RTL (commit 2e73ebe) differs from it in the gearbox, and its
+bench, size and floorplan figures below are its own. Its layout, the ninth closure run, has not finished (run record
+"Ninth closure run"), so the layout figures below do not come from the present RTL.
 
 Figures marked as estimates rest on the SRAM macros' typical-only view: their timing arcs and setup and hold checks
 come from one typical Liberty file at every corner, and the checks carry no derate (the arcs carry 10%). The SRAM
@@ -40,7 +41,7 @@ path report (`make sram-report`) gives the worst path that ends at or starts fro
 | Modes | function, and scan shift at 100 MHz on 16 chains with clock gating throughout | both modes timed at SS, TT and FF; both meet setup and hold | signoff slack |
 | Input and output delay | ingress 380 ps, egress 470 ps, AXI4-Lite 940 ps | setup and hold pass on the port paths; the `clk` port registers within 24.7 ps of their mean (limit 47.15 ps, at SS), the `axil_clk` ones within 8.6 ps (limit 94.3 ps) | signoff slack, clocks |
 | Outline | rectangle, 1.4:1 | misses the die goal: core 208.656 x 291.600 um, die 217.296 x 300.240 um (65,241 um2, goal at most 65,112), listed in `signoff/pending`. The floorplan of commit 14d7bd2 holds the core at 208.224 x 291.600 um (1.400:1, die 65,111 um2); CI's floorplan check passes with it, and the eighth closure run laid it out without a sign-off | signoff goals; `make check-floorplan` in CI |
-| Starting utilization | 56% | 55.99% after scan replacement in the seventh closure run; 56.11% with the frozen core (CI); 60.8% routed | `make check-floorplan` in CI; signoff size |
+| Starting utilization | 56% sized the outline, which is frozen | 62.31% after scan replacement for the present RTL in the frozen core (ninth closure run's floorplan; CI's floorplan check reports it); 55.99% in the seventh closure run, 60.8% routed | floorplan stage; `make check-floorplan` in CI; signoff size |
 | Edges | pipes west, egress east, AXI4-Lite and clocks south | 1,412 ports on their edges and layers | `make check-floorplan` in CI |
 | Layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7 without violations; supply pins on M9 | signoff routing; `make check-floorplan` |
 | Static IR drop | 3% per rail | worst rail 2.60% (18.2 mV, VSS) | signoff ir |
@@ -48,8 +49,8 @@ path report (`make sram-report`) gives the worst path that ends at or starts fro
 | SLVT share | at most 25% of instances | 8.48% of the routed logic instances (8,029) | `make check-cells` on the routed database |
 | Pass-through latency | at most 12 cycles | 8 (`pass_latency_cycles`) | signoff bench |
 | End-marker latency | at most 10 cycles | 10 (`end_marker_latency_cycles`), also with one, two and four markers beside a timeout marker at every offset from R+50 to R+68 | signoff bench; run record "Port defects after release 1.1" |
-| Egress throughput | 1000 beats per kcycle with all four pipes at full rate | misses: 911 (`egress_beats_per_kcycle`, lengths 1 to 4,096 bytes, seed 1; 905 to 915 over seeds 1 to 40), 895 with 4,096-byte packets; 1000 for packets up to about 1,792 bytes. Listed in `signoff/pending` | signoff bench and goals; run record "Port defects after release 1.1" |
-| Size | about 74,000 cells at 16 contexts (corrected from 48,000, ceiling 96,000), 14 SRAM macros | 74,488 cells (signoff size; 74,502 in the synthesis report), 14 macros; the per-unit table in the specification is from an earlier synthesis of 73,778 cells | signoff size; synthesis |
+| Egress throughput | 1000 beats per kcycle with all four pipes at full rate | misses: 997 (`egress_beats_per_kcycle`, lengths 1 to 4,096 bytes, seed 1); every idle cycle falls in a packet cut through when no pipe had a complete one. 1000 with packets of one length at 1,920, 2,048, 3,072 and 4,096 bytes (the 4,096-byte phase of the workload run fails below 1000), 992 with lengths of 2,049 to 4,096 bytes (seed 2). Listed in `signoff/pending` | signoff bench and goals; run record "Ingress reads ahead"; design review RA-1 |
+| Size | about 92,000 cells at 16 contexts (corrected from 48,000 and then 74,000, ceiling 96,000), 14 SRAM macros | 91,905 cells and 30,566 flops in the synthesis of the present RTL (ninth closure run), 14 macros; 74,488 (signoff size) on the seventh closure run's RTL | synthesis; signoff size |
 | Scan | 16 chains, shift at 100 MHz | 15 `clk` chains of 1,576 or 1,577 flops and one `axil_clk` chain of 104; every chain shifts in simulation of the routed netlist | `make scan-sim` on the routed database |
 | Clock trees | both clocks at one mean latency | routed `clk`: 388.2 ps mean insertion at SS, skew 57.6 ps; `axil_clk` mean +6.0, -9.7 and -19.4 ps from `clk` at SS, TT and FF; clock slew at most 41.1 ps | clock report of the final database; signoff clocks |
 | Electrical | Liberty's slew and capacitance limits | passes: no pin over at any corner, worst slew 0.3189 ns at SS (limit 0.32) | signoff electrical |
@@ -59,17 +60,20 @@ path report (`make sram-report`) gives the worst path that ends at or starts fro
 
 ## Status
 
-The present RTL is not signed off. The seventh closure run laid it out and its sign-off ends SIGNOFF OPEN: every check
-passes apart from two goals on the pending list, the egress rate with packets longer than about 1,792 bytes and the
-die area. The own checks pass on that layout.
+The present RTL is not signed off, and its layout has not finished. The last layout that finished, the seventh
+closure run on the RTL of commit 6ce95ad, ends SIGNOFF OPEN: every check passes apart from two goals on the pending
+list, the egress rate and the die area, and the own checks pass on it. The present RTL's gearbox reads ahead and
+carries packets of one length up to 4,096 bytes at one beat a cycle, but the workload over 1 to 4,096 bytes stays at
+997 beats per kcycle.
 
 Closed:
 
 - The specification, the interface specification and the review table.
 - The Murphi models of the handover messages and of the egress-head pipeline (`make model`), and the Python
-  reference model, which sized the gearbox word buffer.
-- The whole RTL at full size: four gearboxes with eight FIFO macros, the egress head at 16 contexts, the hold buffer
-  with five macros and the end-marker builder with its template macro.
+  reference model of the whole block, with the gearbox's reads ahead.
+- The whole RTL at full size: four gearboxes with eight FIFO macros and nine word entries each, shared by packed
+  words and words read ahead, the egress head at 16 contexts, the hold buffer with five macros and the end-marker
+  builder with its template macro.
 - The self-checking testbench: all twelve runs pass under `signoff`, with the coverage and mutant bars met, and
   each port defect fixed in the RTL has its test in the handover or core reset run.
 - The flow from the checkout to GDS with its two ECO stages on the routed database: cell swaps to SLVT on the paths
@@ -86,15 +90,19 @@ Closed:
 
 Open:
 
-- The egress rate with packets longer than about 1,792 bytes (targets table, specification section Data path).
-  Meeting it takes two to five more word entries a pipe with reads ahead, some 7,200 to 18,000 cells and 1,800 to
-  4,600 um2, which fit the size ceiling but not the frozen outline at 56% starting utilization.
+- The egress rate over 1 to 4,096 bytes: 997 in the workload run, and 992 with lengths of 2,049 to 4,096 bytes.
+  Every idle cycle of the workload window falls in a packet cut through when no pipe had a complete packet at its
+  head, and with mixed long packets the entries fill with words read ahead while the FIFO has room (specification
+  section Data path, design review RA-1, run record "Ingress reads ahead"). Two changes tried for it did no better.
+- The layout of the present RTL: the ninth closure run (run record "Ninth closure run") has not finished, so no
+  routed, timing or sign-off figure exists for it. Its floorplan measures 62.31% in the frozen core.
 - The die area: the seventh closure run's die is 65,241 um2 against the goal of at most 65,112. The eighth closure run
-  laid out the frozen core (die 65,111 um2) through the hold ECO, but its sign-off has not run, and on its database
-  the flow reads hold at FF -3.2 ps on three `axil_clk` to `clk` paths of the control unit, whose cells are all RVT
-  already, and one slew pin of 349 ps on a tie net that reaches eight link-RAM inputs. Both need an ECO with new
-  wires. A trial script outside the flow cleared both in the flow's view (hold at FF +3.8 ps, no slew pin), but the
-  flow has no such stage yet (run record "Eighth closure run").
+  laid out the frozen core (die 65,111 um2) through the hold ECO on the RTL of commit 6ce95ad, but its sign-off has
+  not run, and on its database the flow read hold at FF -3.2 ps on three `axil_clk` to `clk` paths of the control
+  unit, whose cells are all RVT already, and one slew pin of 349 ps on a tie net that reaches eight link-RAM inputs.
+  A trial script outside the flow cleared both in the flow's view (hold at FF +3.8 ps, no slew pin), but the flow
+  has no such stage yet. The script lay outside the repository and is no longer available (run record "Eighth
+  closure run").
 - Hold at FF is met by +0.2 ps on an address input of pipe 2's low FIFO macro, an estimate on the typical-only
   view, and eight register endpoints stay under the hold ECO's 5 ps margin because their cells drive paths with no
   setup to spare.
@@ -117,8 +125,8 @@ Open:
 
 Release 1.1 is declared on commit 47db4d9, tagged `v1.1` (run record "Sixth closure run", SIGNOFF PASS). Its RTL
 has the three port defects that commit 6ce95ad fixes, and its bench measured the egress rate on packets of 1 to
-1,500 bytes only. No release is declared on the present RTL, because its sign-off has the egress rate and the die
-area open.
+1,500 bytes only. No release is declared on the present RTL, because it has no finished layout or sign-off, and
+the egress rate is open.
 
 ## Tools
 
