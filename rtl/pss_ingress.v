@@ -229,6 +229,7 @@ module pss_ingress (
   reg  [5:0]           write_address;
   reg  [AHEAD_BITS-1:0] ahead_held;      // words read ahead, landed or landing
   reg  [2:0]           ahead_first;      // octant of the oldest of them
+  reg                  next_ahead;       // the head's next word is the oldest of them
   reg  [2:0]           ahead_latest;
   reg  [ENTRY_BITS-1:0] entries_held;    // entries in use or promised to a landing
   reg  [127:0]         flag_line;        // last and whole flags, newest low
@@ -239,7 +240,6 @@ module pss_ingress (
   wire head_open = ~head_valid | w_pop;
   wire fifo_empty = fifo_count == 7'd0;
   wire ahead_any = ahead_held != {AHEAD_BITS{1'b0}};
-  wire next_ahead = (next_address[2:0] == 3'd7) & (next_address[5:3] == ahead_first) & ahead_any;
   wire take_ahead = head_open & next_ahead & ahead_ready;
   wire land = head_open & read_pending;
   wire bypass = head_open & fifo_empty & packed_ready;
@@ -289,7 +289,7 @@ module pss_ingress (
   wire [2:0]            ahead_octant = ahead_any ? ahead_latest + 3'd1 : next_address[5:3] + {2'b00, next_address[2:1] == 2'b11};
   wire [5:0]            ahead_address = {ahead_octant, 3'b111};
   wire [5:0]            ahead_distance = ahead_address - next_address;
-  wire [ENTRY_BITS+1:0] entries_wanted = {2'b00, entries_held} + {{(ENTRY_BITS+1){1'b0}}, word_start} + 2;
+  wire [ENTRY_BITS+1:0] entries_wanted = {2'b00, entries_held} + 3;
   wire                  ahead_room = (ahead_held != AHEAD) & (entries_wanted <= ENTRIES);
   wire                  ahead_in_fifo = (ahead_distance >= 6'd2) & ({1'b0, ahead_distance} < fifo_count);
   wire                  ahead_read = ~fifo_read & ~fifo_write & ~ahead_pending & ~missing & ahead_room & ahead_in_fifo;
@@ -308,6 +308,15 @@ module pss_ingress (
                                             {{(ENTRY_BITS-1){1'b0}}, ahead_remove};
   wire                  entries_full_next = entries_held_next == ENTRIES;
 
+  // The next values of the read-ahead state also give whether the head's next word is read ahead,
+  // which is kept in a flop because it steers the read mux.
+  wire [5:0]            next_address_next = next_address + {5'd0, advance};
+  wire [AHEAD_BITS-1:0] ahead_held_next = ahead_held + {{(AHEAD_BITS-1){1'b0}}, ahead_read} -
+                                          {{(AHEAD_BITS-1){1'b0}}, take_ahead};
+  wire [2:0]            ahead_first_next = take_ahead ? ahead_first + 3'd1 : ((ahead_read & ~ahead_any) ? ahead_octant : ahead_first);
+  wire                  next_ahead_next = (next_address_next[2:0] == 3'd7) & (next_address_next[5:3] == ahead_first_next) &
+                                          (ahead_held_next != {AHEAD_BITS{1'b0}});
+
   always @(posedge clk) begin
     if (rst) begin
       fifo_count <= 7'd0;
@@ -316,24 +325,22 @@ module pss_ingress (
       ahead_held <= {AHEAD_BITS{1'b0}};
       ahead_first <= 3'd0;
       ahead_latest <= 3'd0;
+      next_ahead <= 1'b0;
       entries_held <= {ENTRY_BITS{1'b0}};
       read_pending <= 1'b0;
       ahead_pending <= 1'b0;
       refill_pending <= 1'b0;
     end else begin
       fifo_count <= fifo_count_next;
-      next_address <= next_address + {5'd0, advance};
+      next_address <= next_address_next;
       write_address <= write_address + {5'd0, fifo_write};
-      ahead_held <= ahead_held + {{(AHEAD_BITS-1){1'b0}}, ahead_read} - {{(AHEAD_BITS-1){1'b0}}, take_ahead};
+      ahead_held <= ahead_held_next;
+      ahead_first <= ahead_first_next;
+      next_ahead <= next_ahead_next;
       entries_held <= entries_held_next;
       read_pending <= fifo_read;
       ahead_pending <= ahead_read;
       refill_pending <= refill_read;
-
-      if (take_ahead)
-        ahead_first <= ahead_first + 3'd1;
-      else if (ahead_read & ~ahead_any)
-        ahead_first <= ahead_octant;
 
       if (ahead_read)
         ahead_latest <= ahead_octant;

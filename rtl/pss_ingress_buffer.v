@@ -46,6 +46,8 @@ module pss_ingress_buffer #(
   reg  [ENTRIES-1:0]         packing;          // latest beat's entry
   reg                        tail_open;        // youngest packed entry still packing
   reg  [ENTRIES-1:0]         complete;         // read-ahead word fully written
+  wire [ENTRIES-1:0]         complete_next;
+  reg                        ahead_complete;   // oldest word read ahead complete
   reg  [ENTRIES-1:0]         last_flags;
   reg  [ENTRIES-1:0]         whole_flags;
   wire [512*ENTRIES-1:0]     entry_bus;
@@ -159,13 +161,13 @@ module pss_ingress_buffer #(
           whole_flags[entry] <= beat_whole;
         end
 
+      assign complete_next[entry] = landing[entry] ? ~beat_write : ((refill & gap_entry[entry]) | complete[entry]);
+
       always @(posedge clk) begin
         if (rst)
           complete[entry] <= 1'b0;
-        else if (landing[entry])
-          complete[entry] <= ~beat_write;
-        else if (refill & gap_entry[entry])
-          complete[entry] <= 1'b1;
+        else
+          complete[entry] <= complete_next[entry];
       end
 
       assign entry_bus[512*entry +: 512] = {top, lanes};
@@ -206,6 +208,7 @@ module pss_ingress_buffer #(
       packed_length <= {PLACE_BITS{1'b0}};
       ahead_order <= {(ENTRIES*AHEAD){1'b0}};
       ahead_length <= {AHEAD_BITS{1'b0}};
+      ahead_complete <= 1'b0;
       packing <= {ENTRIES{1'b0}};
       tail_open <= 1'b0;
     end else begin
@@ -214,6 +217,7 @@ module pss_ingress_buffer #(
       packed_length <= packed_kept + {{(PLACE_BITS-1){1'b0}}, beat_allocate};
       ahead_order <= ahead_order_next;
       ahead_length <= ahead_kept + {{(AHEAD_BITS-1){1'b0}}, land};
+      ahead_complete <= |(ahead_order_next[ENTRIES-1:0] & complete_next);
       tail_open <= (beat_allocate | tail_open) & ~(beat_write & beat_closes);
 
       if (beat_allocate)
@@ -221,9 +225,10 @@ module pss_ingress_buffer #(
     end
   end
 
-  // A packed word is finished from the cycle after its closing beat is written
+  // A packed word is finished from the cycle after its closing beat is written. Whether the oldest
+  // word read ahead is complete is kept in a flop, because it steers the read mux.
   assign packed_ready = (packed_length != {PLACE_BITS{1'b0}}) & ~(tail_open & (packed_length == 1));
-  assign ahead_ready = (ahead_length != {AHEAD_BITS{1'b0}}) & |(ahead_first & complete);
+  assign ahead_ready = ahead_complete;
   assign missing = gap_valid;
   assign missing_lane = gap_lane;
 
