@@ -25,7 +25,7 @@ First review
      - The gearbox keeps nine word entries in flops, shared by finished words and words read ahead from every
        eighth FIFO address, so a word sent from an entry frees the FIFO port for a write during a drain
        (specification, Data path). Four pipes at full rate give one beat a cycle with packets of one length up to
-       4,096 bytes. Over random lengths of 1 to 4,096 bytes the egress stays at 997, because a packet is cut
+       4,096 bytes. Over random lengths of 1 to 4,096 bytes the egress stays at 998, because a packet is cut
        through when no pipe has a complete one at its head.
      - ``test=workload`` (a phase of 4,096-byte packets on all four pipes that fails below 1000, and
        ``egress_beats_per_kcycle`` over 1 to 4,096 bytes), ``test=backpressure`` (1,500-byte packets at full rate)
@@ -158,14 +158,15 @@ and the latency through a bench of the ingress alone and found them sound.
      - Fix
      - Covered by
    * - RA-1
-     - Four pipes at full rate with lengths drawn from 2,049 to 4,096 bytes (seed 2) give 992 egress beats per
+     - Four pipes at full rate with lengths drawn from 2,049 to 4,096 bytes (seed 2) gave 992 egress beats per
        kcycle, and 994 from 3,000 to 4,096 bytes. Whenever a port holds ``tready`` low all nine entries are held,
        in 30 to 70% of those cycles with the FIFO below 64 words, and words read ahead then hold 3.9 to 6.3 entries on
        average, although the FIFO still holds them.
      - serious
      - None found. Giving the newest word read ahead back when every entry is held gave 989, 986 and 989 on the
-       mixed lengths and 997 at 4,096 bytes. Keeping two entries for packed words gave 994, 993 and 994. The miss
-       stands in the pending list with the workload figure.
+       mixed lengths and 997 at 4,096 bytes. Keeping two entries for packed words gives 994, 993 and 994, and the
+       RTL now does so (commit d01f9d9), for the timing of the FIFO address. The miss stands in the pending list with
+       the workload figure.
      - run record "Ingress reads ahead"; ``test=workload`` (``egress_beats_per_kcycle``)
    * - RA-2
      - The specification's Data path and Sizes and margins still gave six entries and no reads ahead.

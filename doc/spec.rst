@@ -8,7 +8,7 @@ have reached the egress head, it sends the GTP-U end marker on the old tunnel an
 order. One instance serves one 400 GbE port, and the DPU carries two.
 
 The block is one flat level, ``contrail_pss``, in ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C). It contains 14 SRAM
-macros and about 92,000 standard cells from the yield-approved cell list. The behaviour at the ports and registers is
+macros and about 96,000 standard cells from the yield-approved cell list. The behaviour at the ports and registers is
 given in the interface specification.
 
 Units
@@ -69,19 +69,22 @@ The port serves, in this order, a read for the head, a read that completes a wor
 ahead. A read for the head lands one cycle later and is dropped, to be read again, if the head is not free then. A
 word read ahead arrives on the same lane inputs as the beats. A lane that a beat takes in that cycle is left out, and
 the word is read again for that lane in a later free cycle in which the next beat cannot take it. If no such cycle
-comes within three free cycles, the next beat waits one cycle. A new read ahead waits until the word is complete. When
+comes within three free cycles, the next beat waits one cycle. A new read ahead waits until the word is complete, and
+is issued only while three entries are free, so that the next beat and the word read ahead both find an entry
+whatever the current cycle does. Whether the head's next word is read ahead and complete is kept in flops, because
+it steers the read mux. When
 an open head empties the FIFO, the next finished words go from their entries straight to the head and are not
 written.
 
 The bench's full-rate runs, with all four pipes sending packets of one length back to back, give 1000 egress beats
-per kcycle at 1,920, 2,048, 3,072 and 4,096 bytes. With lengths drawn from 2,049 to 4,096 bytes they give 992
-(seed 2), and the workload run over 1 to 4,096 bytes gives 997 (seed 1). Every
-idle egress cycle in its window falls inside a packet that was cut through because no pipe had a complete packet at
-its head at the grant, so the egress waits for the rest of that packet's beats. At most of those grants no pipe
-holds ``tready`` low. The partly filled last words make the four pipes offer slightly more than one word a cycle, but a
-FIFO of 64 words and nine entries does not keep enough packets in store to have a complete one at some head at every
-packet boundary. With mixed long packets the entries also fill with words read ahead while the FIFO has room, and
-the ports then close (design review, RA-1). The reference model reaches 1000 at 4,096 bytes with ten entries (984 with nine) and 998 over 1 to
+per kcycle at 1,920, 2,048, 3,072 and 4,096 bytes. With lengths drawn from 2,049 to 4,096 bytes they give 994 (seed
+2), and the workload run over 1 to 4,096 bytes gives 998 (seed 1). Every idle egress cycle in its window falls
+inside a packet that was cut through because no pipe had a complete packet at its head at the grant, so the egress
+waits for the rest of that packet's beats. At most of those grants no pipe holds ``tready`` low. The partly filled
+last words make the four pipes offer slightly more than one word a cycle, but a FIFO of 64 words and nine entries
+does not keep enough packets in store to have a complete one at some head at every packet boundary. With mixed long
+packets the entries also fill with words read ahead while the FIFO has room, and the ports then close (design
+review, RA-1). The reference model reaches 1000 at 4,096 bytes with ten entries (984 with nine) and 998 over 1 to
 4,096 bytes. Its port schedule is simpler than the RTL's, and the bench figures above are the ones the sign-off goal
 uses.
 
@@ -280,11 +283,11 @@ Cell count
 ----------
 
 The block was planned at about 74,000 standard cells with 16 contexts and the 14 macros, and the word entries with
-reads ahead (section Data path) raised that to about 92,000. The requirements give about 48,000 cells, and the first
+reads ahead (section Data path) raised that to about 96,000. The requirements give about 48,000 cells, and the first
 plan reached that figure with about 370 cells a context and 6,000 a gearbox. The synthesized netlist of the present
-RTL has 91,905 cells and 30,566 flops, of which 30,463 are on ``clk`` and 103 on ``axil_clk``. A context costs about
+RTL has 95,748 cells and 30,574 flops, of which 30,470 are on ``clk`` and 104 on ``axil_clk``. A context costs about
 700 cells in this egress (the first synthesis counted the egress at 30,600 cells with 32 contexts and 19,400 with
-16). A gearbox costs about 15,500 cells, most of them in its nine 512-bit word entries, their read mux and the head
+16). A gearbox costs about 16,500 cells, most of them in its nine 512-bit word entries, their read mux and the head
 register. The sizing parameter ``NUM_CONTEXTS`` is set to 16, the lowest value of the 16 to 32 that the plan allows.
 No function is cut and no logic is added to reach a figure. The sign-off ceiling stays at 96,000 cells.
 
@@ -298,8 +301,8 @@ No function is cut and no logic is added to reach a figure. The sign-off ceiling
      - Macros
    * - Ingress gearboxes, four copies
      - ``pss_ingress``
-     - 62,008 (15,502 each)
-     - 24,504 (6,126 each)
+     - 65,892 (16,473 each)
+     - 24,512 (6,128 each)
      - 8
    * - Egress head and arbiter, with the context table
      - ``pss_egress``
@@ -308,7 +311,7 @@ No function is cut and no logic is added to reach a figure. The sign-off ceiling
      - 0
    * - Hold-queue manager
      - ``pss_hold``
-     - 6,590
+     - 6,596
      - 1,205
      - 5
    * - End-marker builder
@@ -328,19 +331,19 @@ No function is cut and no logic is added to reach a figure. The sign-off ceiling
      - 0
    * - Total
      -
-     - 96,413 (flat netlist 91,905)
-     - 30,566
+     - 100,303 (flat netlist 94,901)
+     - 30,574
      - 14
 
 The flops are counted by name in the netlist that ``make synth`` wrote in the ninth closure run (``1_synth.v``, RTL
-of commit 31f55c6, see the run record "Ninth closure run"). The flow synthesizes flat, and each flop keeps the
+of commit d01f9d9, see the run record "Ninth closure run"). The flow synthesizes flat, and each flop keeps the
 hierarchical name of its register, whose first part gives the unit.
 
-The flat netlist cannot be split by unit, so the cells are counted in a second synthesis of the same RTL. It uses the
-same cell list and flow settings, and only the five unit modules keep their hierarchy. Its units hold 96,413 cells,
-which is 4,508 (4.9%) more than the flat netlist. Only 449 of the extra cells are buffers and ties. The rest is logic
-that is no longer optimized across the unit boundaries, which is also why this count is above the ceiling while the
-netlist is not. The cell column is the "design hierarchy" part of
+The flat netlist cannot be split by unit, so the cells are counted in a second synthesis of the same RTL. It uses
+the same cell list and flow settings, and only the five unit modules keep their hierarchy. Its units hold 100,303
+cells, which is 5,402 (5.7%) more than the flat netlist. Only 193 of the extra cells are buffers and ties. The rest
+is logic that is no longer optimized across the unit boundaries, which is also why this count is above the ceiling
+while the netlist is not. The cell column is the "design hierarchy" part of
 ``build/units/reports/asap7/contrail_pss/base/synth_stat.txt``, less the macros of each unit.
 
 The counts come from these commands.
@@ -411,7 +414,7 @@ The core is a rectangle of 1.4 to 1 with its long edges to the west and east. It
 of 56%, measured on the floorplan as the cell area of the netlist after scan replacement (SDFH flops, 0.3645 um2 each)
 plus the macro area, over the core area. The outline was then frozen at 208.224 x 291.600 um (die 216.864 x 300.240
 um, 65,111 um2), so the word entries with reads ahead raised the utilization and not the die. The present RTL measures
-62.31% in it.
+62.84% in it.
 
 - The four pipes enter on the west edge, each on a quarter of the edge with pipe 0 at the north. The input registers
   of each pipe are placed behind its pins.

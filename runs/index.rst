@@ -316,3 +316,27 @@ Runs
      - 0
      - 0
      - 16,698.6; 94,374 routed logic instances
+   * - ingress reads ahead: word entries shared with words read ahead, sizing runs on the bench (ingress-read-ahead)
+     - RTL simulation and synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 91,905 to 109,340 cells synthesized
+   * - ninth closure run, first attempt on commit 31f55c6, stopped in detailed placement (route-closure-9)
+     - detailed placement, first repair pass
+     - -327.9
+     - -152.8
+     - not run
+     - not run
+     - not run
+     - floorplan 62.31%
+   * - ninth closure run, second attempt on commit 2e73ebe, stopped in detailed placement (route-closure-9)
+     - detailed placement, first repair pass
+     - -221.5
+     - -66.8
+     - not run
+     - not run
+     - not run
+     - floorplan 62.74%

@@ -97,12 +97,20 @@ figure is ``egress_beats_per_kcycle`` over 1 to 4,096 bytes.
      - 1000 (also at 1,920, 2,048 and 3,072)
      - 997
      - 91,905
+   * - 9, commit d01f9d9, reads ahead while three entries are free
+     - read again ahead of writes
+     - no
+     - 1000 (also at 1,920, 2,048 and 3,072)
+     - 998
+     - 95,748
 
 With ten entries and the side register the flat netlist had 109,340 cells, over the ceiling of 96,000. We then
 compared gearboxes synthesized alone with the approved RVT cells (a Yosys script of our own, not the flow's): 9,836
 cells for the old gearbox, 16,749 for nine entries with the side register, 15,253 with the lane read again, and 14,384
 once the lane inputs were written as an AND-OR of two selects. The last change took a NOR2 and an AO21 a bit down to
 one AO22. The flow's synthesis of commit 31f55c6 counts 91,905 cells and 30,566 flops, 6,126 of them in each gearbox.
+Commits 2e73ebe and d01f9d9, which take the late pop and the input register off the flag lookup, the read mux select
+and the FIFO address (run record "Ninth closure run"), count 94,901 and 95,748.
 
 With reads of the missing lane after writes, the writes of each pipe fell every fourth cycle at the same phase as the
 beat lanes, so the lane often stayed taken in every free cycle. The three-cycle limit then held a beat back, the pipes
@@ -111,12 +119,13 @@ lost input cycles, and packets were cut through with the egress idle. Putting th
 The workload figure
 -------------------
 
-The workload stays at 997 (29,913 egress beats in 29,999 cycles). We logged every idle egress cycle of its window
-and every grant, on the RTL of commit 31f55c6, with a monitor bound into a copy of the bench. All 86 idle cycles lie
-inside packets granted in cut-through mode, that is, when no pipe had a complete packet at its head. At 71 of the 74
-cut-through grants in the window all four pipes held ``tready`` high. The pipes refused a beat in 202 to 393 cycles
-each over the window, so the load is above one word a cycle, but a FIFO of 64 words with nine entries does not store
-enough packets to keep a complete one at some head at every boundary. Eleven entries gave 998.
+On commit 31f55c6 the workload stays at 997 (29,913 egress beats in 29,999 cycles), and on commit d01f9d9 at 998. We
+logged every idle egress cycle of its window and every grant, on the RTL of commit 31f55c6, with a monitor bound
+into a copy of the bench. All 86 idle cycles lie inside packets granted in cut-through mode, that is, when no pipe
+had a complete packet at its head. At 71 of the 74 cut-through grants in the window all four pipes held ``tready``
+high. The pipes refused a beat in 202 to 393 cycles each over the window, so the load is above one word a cycle, but
+a FIFO of 64 words with nine entries does not store enough packets to keep a complete one at some head at every
+boundary. Eleven entries gave 998.
 
 Mixed long packets
 ------------------
@@ -156,7 +165,9 @@ cycles. Each line is ``+test=workload`` with the phase's lengths and window set 
      - not reached (998 in the 4,096-byte phase)
      - 998
 
-Neither change helps on the whole, so the RTL stays as it is. In the reviewer's runs every cycle with a port closed
+Neither change helps on the whole. Commit d01f9d9 keeps two entries for packed words all the same, because the
+entry budget of a read ahead then no longer needs the input register's word start, which lay on the FIFO address
+path. In the reviewer's runs every cycle with a port closed
 had all nine entries held, in 30 to 70% of them with the FIFO below 64 words.
 
 Not checked
