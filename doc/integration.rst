@@ -6,13 +6,15 @@ The DPU carries two instances of ``contrail_pss``, one for each 400 GbE port. Ea
 AXI4-Lite port, both clocks, both resets and the scan pins on the south edge. The behaviour at the ports is given in
 the interface specification.
 
-The figures in these notes come from the seventh closure run of the present RTL, ``make signoff`` on a clean clone
-with the scripts of commit 5c03961, recorded in "Seventh closure run". That run built the block from synthesis to
-GDS, wrote the views from its final database and ran ``signoff`` in both modes at SS, TT and FF, which ended
-SIGNOFF OPEN with two goals open: the egress rate with long packets and the die area. The project's own checks that
-followed, the views check among them, all passed. Its die is 217.296 um wide, one 0.432 um column over the frozen
-outline of 216.864 x 300.240 um. The present floorplan holds that outline again, and the next layout returns to it
-with the same pin edges, layers and straps.
+The figures in these notes come from the seventh closure run, ``make signoff`` on a clean clone of the RTL of commit
+6ce95ad with the scripts of commit 5c03961, recorded in "Seventh closure run". That run built the block from
+synthesis to GDS, wrote the views from its final database and ran ``signoff`` in both modes at SS, TT and FF, which
+ended SIGNOFF OPEN with two goals open: the egress rate with long packets and the die area. The project's own checks
+that followed, the views check among them, all passed. Its die is 217.296 um wide, one 0.432 um column over the
+frozen outline of 216.864 x 300.240 um. The present RTL adds word entries with reads ahead to each gearbox (commit
+d01f9d9). It keeps every port, pin edge, layer and strap, and the present floorplan holds the frozen outline, but
+its layout, the ninth closure run, has not finished. The timing, parasitic and electrical figures below are
+therefore those of the earlier RTL.
 
 Pins
 ----
@@ -511,10 +513,12 @@ it. In the seventh closure run the check rejected it.
 Open items
 ----------
 
-The seventh closure run's sign-off has two goals open. The block misses the egress rate of one beat a cycle with
+The seventh closure run's sign-off has two goals open. The block missed the egress rate of one beat a cycle with
 packets longer than about 1,792 bytes (911 beats per kcycle over 1 to 4,096 bytes), and its die is 217.296 um wide
-against the frozen 216.864 um. Setup at SS holds by +5.0 ps and hold at FF by +0.2 ps (an estimate, on an
-SRAM input), and routed results differ from run to run with the same scripts, so a rebuild of the block may land on
+against the frozen 216.864 um. The present RTL carries packets of one length up to 4,096 bytes at one beat a cycle
+and gives 998 beats per kcycle over 1 to 4,096 bytes, since a packet is still cut through when no pipe has a
+complete one. Setup at SS held by +5.0 ps and hold at FF by +0.2 ps (an estimate, on an SRAM input) in the seventh
+closure run, and routed results differ from run to run with the same scripts, so a rebuild of the block may land on
 either side of these margins.
 
 The other open items of the block change nothing at its ports. The flow's port constraints pick their reference
