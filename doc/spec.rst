@@ -287,7 +287,7 @@ reads ahead (section Data path) raised that to about 96,000. The requirements gi
 plan reached that figure with about 370 cells a context and 6,000 a gearbox. The synthesized netlist of the present
 RTL has 95,748 cells and 30,574 flops, of which 30,470 are on ``clk`` and 104 on ``axil_clk``. A context costs about
 700 cells in this egress (the first synthesis counted the egress at 30,600 cells with 32 contexts and 19,400 with
-16). A gearbox costs about 16,500 cells, most of them in its nine 512-bit word entries, their read mux and the head
+16). A gearbox costs about 16,000 cells, most of them in its nine 512-bit word entries, their read mux and the head
 register. The sizing parameter ``NUM_CONTEXTS`` is set to 16, the lowest value of the 16 to 32 that the plan allows.
 No function is cut and no logic is added to reach a figure. The sign-off ceiling stays at 96,000 cells.
 
@@ -301,7 +301,7 @@ No function is cut and no logic is added to reach a figure. The sign-off ceiling
      - Macros
    * - Ingress gearboxes, four copies
      - ``pss_ingress``
-     - 65,892 (16,473 each)
+     - 64,276 (16,069 each)
      - 24,512 (6,128 each)
      - 8
    * - Egress head and arbiter, with the context table
@@ -311,7 +311,7 @@ No function is cut and no logic is added to reach a figure. The sign-off ceiling
      - 0
    * - Hold-queue manager
      - ``pss_hold``
-     - 6,596
+     - 6,573
      - 1,205
      - 5
    * - End-marker builder
@@ -331,7 +331,7 @@ No function is cut and no logic is added to reach a figure. The sign-off ceiling
      - 0
    * - Total
      -
-     - 100,303 (flat netlist 94,901)
+     - 98,664 (flat netlist 95,748)
      - 30,574
      - 14
 
@@ -340,8 +340,8 @@ of commit d01f9d9, see the run record "Ninth closure run"). The flow synthesizes
 hierarchical name of its register, whose first part gives the unit.
 
 The flat netlist cannot be split by unit, so the cells are counted in a second synthesis of the same RTL. It uses
-the same cell list and flow settings, and only the five unit modules keep their hierarchy. Its units hold 100,303
-cells, which is 5,402 (5.7%) more than the flat netlist. Only 193 of the extra cells are buffers and ties. The rest
+the same cell list and flow settings, and only the five unit modules keep their hierarchy. Its units hold 98,664
+cells, which is 2,916 (3.0%) more than the flat netlist. Only 215 of the extra cells are buffers and ties. The rest
 is logic that is no longer optimized across the unit boundaries, which is also why this count is above the ceiling
 while the netlist is not. The cell column is the "design hierarchy" part of
 ``build/units/reports/asap7/contrail_pss/base/synth_stat.txt``, less the macros of each unit.
