@@ -230,6 +230,7 @@ module pss_ingress (
   reg  [AHEAD_BITS-1:0] ahead_held;      // words read ahead, landed or landing
   reg  [2:0]           ahead_first;      // octant of the oldest of them
   reg                  next_ahead;       // the head's next word is the oldest of them
+  reg                  open_likely;      // head empty, draining or just granted
   reg  [2:0]           ahead_latest;
   reg  [ENTRY_BITS-1:0] entries_held;    // entries in use or promised to a landing
   reg  [127:0]         flag_line;        // last and whole flags, newest low
@@ -240,7 +241,10 @@ module pss_ingress (
   wire head_open = ~head_valid | w_pop;
   wire fifo_empty = fifo_count == 7'd0;
   wire ahead_any = ahead_held != {AHEAD_BITS{1'b0}};
-  wire take_ahead = head_open & next_ahead & ahead_ready;
+  // The read mux shows the oldest word read ahead only when the head is likely to take it, which is
+  // known from flops. A pop that was not foreseen leaves the head empty for one cycle instead.
+  wire ahead_next = open_likely & next_ahead & ahead_ready;
+  wire take_ahead = head_open & ahead_next;
   wire land = head_open & read_pending;
   wire bypass = head_open & fifo_empty & packed_ready;
   wire head_load = take_ahead | land | bypass;
@@ -250,7 +254,7 @@ module pss_ingress (
   // A read for the head lands one cycle later and is dropped, to be read again, if the head is not
   // free then. Reads for the head go first, then the read that completes a word read ahead, then
   // writes, then reads ahead.
-  wire       advance_open = (next_ahead & ahead_ready) | read_pending;
+  wire       advance_open = ahead_next | read_pending;
   wire [5:0] after_open = next_address + {5'd0, advance_open};
   wire [6:0] left_open = fifo_count - {6'd0, advance_open};
   wire       covered_open = (after_open[2:0] == 3'd7) & (after_open[5:3] == ahead_first) & ahead_any;
@@ -259,14 +263,19 @@ module pss_ingress (
   wire       fifo_read = head_open ? read_open : read_held;
   wire [5:0] read_address = head_open ? after_open : next_address;
 
+  // OTHER PORT USES
+  // A grant makes the read for the head late, so the other uses of the port are worked out as if it
+  // stays idle, and that read overrides them last.
+
   // MISSING LANE
   // The word is read again, ahead of any write, once the next beat cannot take the missing lane.
   // After three cycles without one, the next beat waits instead, so that the read cannot be held off.
   reg  [5:0] land_address;             // latest word read ahead
   reg  [1:0] refill_wait;
-  wire       refill_free = ~fifo_read & ~ahead_pending & ~refill_pending & missing;
+  wire       refill_free = ~ahead_pending & ~refill_pending & missing;
   wire       lane_clear = lane_after != missing_lane;
-  wire       refill_read = refill_free & (lane_clear | (refill_wait == 2'd3));
+  wire       refill_idle = refill_free & (lane_clear | (refill_wait == 2'd3));
+  wire       refill_read = ~fifo_read & refill_idle;
   wire       refill_blocks = refill_read & ~lane_clear;
 
   always @(posedge clk) begin
@@ -274,25 +283,28 @@ module pss_ingress (
       refill_wait <= 2'd0;
     else if (~missing | refill_read)
       refill_wait <= 2'd0;
-    else if (refill_free & (refill_wait != 2'd3))
+    else if (~fifo_read & refill_free & (refill_wait != 2'd3))
       refill_wait <= refill_wait + 2'd1;
   end
 
   // A packed word is not written while an open head empties the FIFO, because the head takes it
   // straight from its entry in the next cycle.
-  wire fifo_write = ~fifo_read & ~refill_read & ~bypass & ~take_ahead & packed_ready & ~fifo_count[6] &
+  wire write_idle = ~refill_idle & ~bypass & ~ahead_next & packed_ready & ~fifo_count[6] &
                     ~(head_open & (left_open == 7'd0));
+  wire fifo_write = ~fifo_read & write_idle;
 
   // READ AHEAD
   // The next eighth address after the latest word read ahead, or the first one at least two words
   // past the head's next word, which a read for the head may already be fetching.
-  wire [2:0]            ahead_octant = ahead_any ? ahead_latest + 3'd1 : next_address[5:3] + {2'b00, next_address[2:1] == 2'b11};
+  wire [2:0]            ahead_octant = ahead_any ? ahead_latest + 3'd1 :
+                                       next_address[5:3] + {2'b00, next_address[2:1] == 2'b11};
   wire [5:0]            ahead_address = {ahead_octant, 3'b111};
   wire [5:0]            ahead_distance = ahead_address - next_address;
   wire [ENTRY_BITS+1:0] entries_wanted = {2'b00, entries_held} + 3;
   wire                  ahead_room = (ahead_held != AHEAD) & (entries_wanted <= ENTRIES);
   wire                  ahead_in_fifo = (ahead_distance >= 6'd2) & ({1'b0, ahead_distance} < fifo_count);
-  wire                  ahead_read = ~fifo_read & ~fifo_write & ~ahead_pending & ~missing & ahead_room & ahead_in_fifo;
+  wire                  ahead_idle = ~write_idle & ~ahead_pending & ~missing & ahead_room & ahead_in_fifo;
+  wire                  ahead_read = ~fifo_read & ahead_idle;
 
   always @(posedge clk)
     if (ahead_read)
@@ -300,21 +312,25 @@ module pss_ingress (
 
   assign packed_remove = fifo_write | bypass;
   assign ahead_remove = take_ahead;
-  assign ahead_select = take_ahead;
+  assign ahead_select = ahead_next;
 
   wire [6:0]            fifo_count_next = fifo_count - {6'd0, advance} + {6'd0, fifo_write};
-  wire [ENTRY_BITS-1:0] entries_held_next = entries_held + {{(ENTRY_BITS-1){1'b0}}, word_start} +
-                                            {{(ENTRY_BITS-1){1'b0}}, ahead_read} - {{(ENTRY_BITS-1){1'b0}}, packed_remove} -
-                                            {{(ENTRY_BITS-1){1'b0}}, ahead_remove};
-  wire                  entries_full_next = entries_held_next == ENTRIES;
+  wire [ENTRY_BITS-1:0] entries_kept = entries_held + {{(ENTRY_BITS-1){1'b0}}, word_start} -
+                                       {{(ENTRY_BITS-1){1'b0}}, bypass} - {{(ENTRY_BITS-1){1'b0}}, ahead_remove};
+  wire [ENTRY_BITS-1:0] entries_idle = entries_kept + {{(ENTRY_BITS-1){1'b0}}, ahead_idle} -
+                                       {{(ENTRY_BITS-1){1'b0}}, write_idle};
+  wire [ENTRY_BITS-1:0] entries_held_next = fifo_read ? entries_kept : entries_idle;
+  wire                  entries_full_next = fifo_read ? (entries_kept == ENTRIES) : (entries_idle == ENTRIES);
 
   // The next values of the read-ahead state also give whether the head's next word is read ahead,
   // which is kept in a flop because it steers the read mux.
   wire [5:0]            next_address_next = next_address + {5'd0, advance};
   wire [AHEAD_BITS-1:0] ahead_held_next = ahead_held + {{(AHEAD_BITS-1){1'b0}}, ahead_read} -
                                           {{(AHEAD_BITS-1){1'b0}}, take_ahead};
-  wire [2:0]            ahead_first_next = take_ahead ? ahead_first + 3'd1 : ((ahead_read & ~ahead_any) ? ahead_octant : ahead_first);
-  wire                  next_ahead_next = (next_address_next[2:0] == 3'd7) & (next_address_next[5:3] == ahead_first_next) &
+  wire [2:0]            ahead_first_next = take_ahead ? ahead_first + 3'd1 :
+                                           ((ahead_read & ~ahead_any) ? ahead_octant : ahead_first);
+  wire                  next_ahead_next = (next_address_next[2:0] == 3'd7) &
+                                          (next_address_next[5:3] == ahead_first_next) &
                                           (ahead_held_next != {AHEAD_BITS{1'b0}});
 
   always @(posedge clk) begin
@@ -352,8 +368,7 @@ module pss_ingress (
   // its distance from the newest word. The three places that a read can want are looked up from
   // registers, and the late pop only picks one.
   wire       flag_clock;
-  wire       sram_read = fifo_read | ahead_read | refill_read;
-  wire [5:0] sram_read_address = fifo_read ? read_address : (ahead_read ? ahead_address : land_address);
+  wire [5:0] idle_address = refill_idle ? land_address : (ahead_idle ? ahead_address : write_address);
   wire [5:0] next_place = fifo_count[5:0] - 6'd1;
   wire [5:0] after_place = next_place - {5'd0, advance_open};
   wire [5:0] ahead_place = write_address - ahead_address - 6'd1;
@@ -373,14 +388,14 @@ module pss_ingress (
     flag_line <= {flag_line[125:0], packed_whole, packed_last};
 
   always @(posedge clk)
-    if (fifo_read | ahead_read) begin
+    if (fifo_read | ahead_idle) begin
       read_last <= read_flags[0];
       read_whole <= read_flags[1];
     end
 
   // FIFO MACROS
-  wire       sram_enable = sram_read | fifo_write;
-  wire [5:0] sram_address = sram_read ? sram_read_address : write_address;
+  wire       sram_enable = fifo_read | refill_idle | write_idle | ahead_idle;
+  wire [5:0] sram_address = fifo_read ? read_address : idle_address;
 
   pss_sram_64x256 u_sram_low (
     .clk        (clk),
@@ -426,11 +441,16 @@ module pss_ingress (
     head_keep <= land ? read_keep : (take_ahead ? ahead_keep : packed_keep);
   end
 
+  wire head_valid_next = (head_valid & ~pop) | head_load;
+
   always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       head_valid <= 1'b0;
-    else
-      head_valid <= (head_valid & ~pop) | head_load;
+      open_likely <= 1'b1;
+    end else begin
+      head_valid <= head_valid_next;
+      open_likely <= ~head_valid_next | (pop & ~head_last) | desc_pop;
+    end
   end
 
   // READY AND FULL
