@@ -45,3 +45,24 @@ second repair pass. The bench gives 998 in the workload and 1000 with packets of
 Third attempt, commit d01f9d9
 -----------------------------
 
+Synthesis counted 95,748 cells, and the floorplan measured 62.84%. The first repair pass ended at -249.2 ps with
+18,109 endpoints failing, the worst on a FIFO address:
+
+.. code-block:: text
+
+   Iter | Removed | Resized | Inserted | Cloned | Pin   | Area  | WNS      | StTNS     | EnTNS      | Viol  | Worst
+      0*|       0 |       0 |        0 |      0 |     0 | +0.0% | -760.217 | -169951.1 | -4101377.2 | 22124 | u_egress.pipe[3].match_stage.compare_slot1[1]/D
+   final|      12 |    3475 |       54 |      0 |    65 | +0.1% | -249.184 |  -69188.5 | -1568693.5 | 18109 | g_ingress[1].u_ingress.u_sram_high.macro/addr_in[3]
+
+That address path started at pipe 3's input register and reached pipe 1 through the grant stage: a barrier in an
+input register holds a timed-out context back, which moves the grant, whose descriptor pop asks pipe 1 for a read
+while its head is held. The port's other uses (the missing lane, the write, the read ahead) and their address all
+waited on that read. The path into the head register now started at the hold unit's pipe select, whose pop opens the
+head, and went through the read mux select to its 4,608 AND gates. Commit 4040e19 works out the port's other uses and
+the entry count as if the read for the head stays idle, so that read overrides them in the last mux, and steers the
+read mux from a flop that says the head is likely to take its word (empty, draining or just granted). We stopped the
+run in the second repair pass. The bench figures are those of commit d01f9d9.
+
+Fourth attempt, commit 4040e19
+------------------------------
+
