@@ -12,7 +12,7 @@ synthesis to GDS, wrote the views from its final database and ran ``signoff`` in
 ended SIGNOFF OPEN with two goals open: the egress rate with long packets and the die area. The project's own checks
 that followed, the views check among them, all passed. Its die is 217.296 um wide, one 0.432 um column over the
 frozen outline of 216.864 x 300.240 um. The present RTL adds word entries with reads ahead to each gearbox (commit
-d01f9d9). It keeps every port, pin edge, layer and strap, and the present floorplan holds the frozen outline, but
+4040e19). It keeps every port, pin edge, layer and strap, and the present floorplan holds the frozen outline, but
 its layout, the ninth closure run, has not finished. The timing, parasitic and electrical figures below are
 therefore those of the earlier RTL.
 

@@ -8,7 +8,7 @@ have reached the egress head, it sends the GTP-U end marker on the old tunnel an
 order. One instance serves one 400 GbE port, and the DPU carries two.
 
 The block is one flat level, ``contrail_pss``, in ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C). It contains 14 SRAM
-macros and about 96,000 standard cells from the yield-approved cell list. The behaviour at the ports and registers is
+macros and about 95,000 standard cells from the yield-approved cell list. The behaviour at the ports and registers is
 given in the interface specification.
 
 Units
@@ -283,11 +283,11 @@ Cell count
 ----------
 
 The block was planned at about 74,000 standard cells with 16 contexts and the 14 macros, and the word entries with
-reads ahead (section Data path) raised that to about 96,000. The requirements give about 48,000 cells, and the first
+reads ahead (section Data path) raised that to about 95,000. The requirements give about 48,000 cells, and the first
 plan reached that figure with about 370 cells a context and 6,000 a gearbox. The synthesized netlist of the present
-RTL has 95,748 cells and 30,574 flops, of which 30,470 are on ``clk`` and 104 on ``axil_clk``. A context costs about
+RTL has 94,763 cells and 30,566 flops, of which 30,462 are on ``clk`` and 104 on ``axil_clk``. A context costs about
 700 cells in this egress (the first synthesis counted the egress at 30,600 cells with 32 contexts and 19,400 with
-16). A gearbox costs about 16,000 cells, most of them in its nine 512-bit word entries, their read mux and the head
+16). A gearbox costs about 16,500 cells, most of them in its nine 512-bit word entries, their read mux and the head
 register. The sizing parameter ``NUM_CONTEXTS`` is set to 16, the lowest value of the 16 to 32 that the plan allows.
 No function is cut and no logic is added to reach a figure. The sign-off ceiling stays at 96,000 cells.
 
@@ -301,8 +301,8 @@ No function is cut and no logic is added to reach a figure. The sign-off ceiling
      - Macros
    * - Ingress gearboxes, four copies
      - ``pss_ingress``
-     - 64,276 (16,069 each)
-     - 24,512 (6,128 each)
+     - 65,788 (16,447 each)
+     - 24,504 (6,126 each)
      - 8
    * - Egress head and arbiter, with the context table
      - ``pss_egress``
@@ -331,17 +331,17 @@ No function is cut and no logic is added to reach a figure. The sign-off ceiling
      - 0
    * - Total
      -
-     - 98,664 (flat netlist 95,748)
-     - 30,574
+     - 100,176 (flat netlist 94,763)
+     - 30,566
      - 14
 
 The flops are counted by name in the netlist that ``make synth`` wrote in the ninth closure run (``1_synth.v``, RTL
-of commit d01f9d9, see the run record "Ninth closure run"). The flow synthesizes flat, and each flop keeps the
+of commit 4040e19, see the run record "Ninth closure run"). The flow synthesizes flat, and each flop keeps the
 hierarchical name of its register, whose first part gives the unit.
 
 The flat netlist cannot be split by unit, so the cells are counted in a second synthesis of the same RTL. It uses
-the same cell list and flow settings, and only the five unit modules keep their hierarchy. Its units hold 98,664
-cells, which is 2,916 (3.0%) more than the flat netlist. Only 215 of the extra cells are buffers and ties. The rest
+the same cell list and flow settings, and only the five unit modules keep their hierarchy. Its units hold 100,176
+cells, which is 5,413 (5.7%) more than the flat netlist. Only 307 of the extra cells are buffers and ties. The rest
 is logic that is no longer optimized across the unit boundaries, which is also why this count is above the ceiling
 while the netlist is not. The cell column is the "design hierarchy" part of
 ``build/units/reports/asap7/contrail_pss/base/synth_stat.txt``, less the macros of each unit.
@@ -414,7 +414,7 @@ The core is a rectangle of 1.4 to 1 with its long edges to the west and east. It
 of 56%, measured on the floorplan as the cell area of the netlist after scan replacement (SDFH flops, 0.3645 um2 each)
 plus the macro area, over the core area. The outline was then frozen at 208.224 x 291.600 um (die 216.864 x 300.240
 um, 65,111 um2), so the word entries with reads ahead raised the utilization and not the die. The present RTL measures
-62.84% in it.
+62.76% in it.
 
 - The four pipes enter on the west edge, each on a quarter of the edge with pipe 0 at the north. The input registers
   of each pipe are placed behind its pins.

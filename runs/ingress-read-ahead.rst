@@ -109,8 +109,9 @@ compared gearboxes synthesized alone with the approved RVT cells (a Yosys script
 cells for the old gearbox, 16,749 for nine entries with the side register, 15,253 with the lane read again, and 14,384
 once the lane inputs were written as an AND-OR of two selects. The last change took a NOR2 and an AO21 a bit down to
 one AO22. The flow's synthesis of commit 31f55c6 counts 91,905 cells and 30,566 flops, 6,126 of them in each gearbox.
-Commits 2e73ebe and d01f9d9, which take the late pop and the input register off the flag lookup, the read mux select
-and the FIFO address (run record "Ninth closure run"), count 94,901 and 95,748.
+Commits 2e73ebe, d01f9d9 and 4040e19, which take the late pop, the grant and the input register off the flag lookup,
+the read mux select and the FIFO address (run record "Ninth closure run"), count 94,901, 95,748 and 94,763, and
+leave the bench figures of commit d01f9d9.
 
 With reads of the missing lane after writes, the writes of each pipe fell every fourth cycle at the same phase as the
 beat lanes, so the lane often stayed taken in every free cycle. The three-cycle limit then held a beat back, the pipes

@@ -19,14 +19,14 @@ stage's two end-marker fixes for failing tests (run record "End-marker fixes in 
 port defects in commit 6ce95ad for failing tests, a stop of the hold buffer behind decided parks, an end marker
 delayed by a timeout marker, and a write split by a core reset (run record "Port defects after release 1.1"), and
 the gearbox's word entries with reads ahead in commit 31f55c6 for the failing 4,096-byte test (run record "Ingress
-reads ahead"), with two changes for the placement timing of its layout in commits 2e73ebe and d01f9d9 (run record
-"Ninth closure run"). A change to the RTL's code needs a reason from a report, a review or a failing test, written
-in its commit and in `runs/`.
+reads ahead"), with three changes for the placement timing of its layout in commits 2e73ebe, d01f9d9 and 4040e19
+(run record "Ninth closure run"). A change to the RTL's code needs a reason from a report, a review or a failing
+test, written in its commit and in `runs/`.
 
 The routed and sign-off figures below come from the seventh closure run: `make signoff` in a clean clone, on the RTL
 of commit 6ce95ad with the scripts of commit 5c03961 and the pending list of commit eee597f (run record "Seventh
 closure run"). That is the last layout that finished. Its sign-off ends SIGNOFF OPEN in both modes at SS, TT and FF,
-with the egress rate and the die area open. The present RTL (commit d01f9d9) differs from it in the gearbox, and its
+with the egress rate and the die area open. The present RTL (commit 4040e19) differs from it in the gearbox, and its
 bench, size and floorplan figures below are its own. Its layout, the ninth closure run, has not finished (run record
 "Ninth closure run"), so the layout figures below do not come from the present RTL.
 
@@ -42,7 +42,7 @@ path report (`make sram-report`) gives the worst path that ends at or starts fro
 | Modes | function, and scan shift at 100 MHz on 16 chains with clock gating throughout | both modes timed at SS, TT and FF; both meet setup and hold | signoff slack |
 | Input and output delay | ingress 380 ps, egress 470 ps, AXI4-Lite 940 ps | setup and hold pass on the port paths; the `clk` port registers within 24.7 ps of their mean (limit 47.15 ps, at SS), the `axil_clk` ones within 8.6 ps (limit 94.3 ps) | signoff slack, clocks |
 | Outline | rectangle, 1.4:1 | misses the die goal: core 208.656 x 291.600 um, die 217.296 x 300.240 um (65,241 um2, goal at most 65,112), listed in `signoff/pending`. The floorplan of commit 14d7bd2 holds the core at 208.224 x 291.600 um (1.400:1, die 65,111 um2); CI's floorplan check passes with it, and the eighth closure run laid it out without a sign-off | signoff goals; `make check-floorplan` in CI |
-| Starting utilization | 56% sized the outline, which is frozen | 62.84% after scan replacement for the present RTL in the frozen core (ninth closure run's floorplan; CI's floorplan check reports it); 55.99% in the seventh closure run, 60.8% routed | floorplan stage; `make check-floorplan` in CI; signoff size |
+| Starting utilization | 56% sized the outline, which is frozen | 62.76% after scan replacement for the present RTL in the frozen core (ninth closure run's floorplan; CI's floorplan check reports it); 55.99% in the seventh closure run, 60.8% routed | floorplan stage; `make check-floorplan` in CI; signoff size |
 | Edges | pipes west, egress east, AXI4-Lite and clocks south | 1,412 ports on their edges and layers | `make check-floorplan` in CI |
 | Layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7 without violations; supply pins on M9 | signoff routing; `make check-floorplan` |
 | Static IR drop | 3% per rail | worst rail 2.60% (18.2 mV, VSS) | signoff ir |
@@ -51,7 +51,7 @@ path report (`make sram-report`) gives the worst path that ends at or starts fro
 | Pass-through latency | at most 12 cycles | 8 (`pass_latency_cycles`) | signoff bench |
 | End-marker latency | at most 10 cycles | 10 (`end_marker_latency_cycles`), also with one, two and four markers beside a timeout marker at every offset from R+50 to R+68 | signoff bench; run record "Port defects after release 1.1" |
 | Egress throughput | 1000 beats per kcycle with all four pipes at full rate | misses: 998 (`egress_beats_per_kcycle`, lengths 1 to 4,096 bytes, seed 1); every idle cycle falls in a packet cut through when no pipe had a complete one. 1000 with packets of one length at 1,920, 2,048, 3,072 and 4,096 bytes (the 4,096-byte phase of the workload run fails below 1000), 994 with lengths of 2,049 to 4,096 bytes (seed 2). Listed in `signoff/pending` | signoff bench and goals; run record "Ingress reads ahead"; design review RA-1 |
-| Size | about 96,000 cells at 16 contexts (corrected from 48,000 and then 74,000, ceiling 96,000), 14 SRAM macros | 95,748 cells, 252 under the ceiling, and 30,574 flops in the synthesis of the present RTL (ninth closure run), 14 macros; 74,488 (signoff size) on the seventh closure run's RTL | synthesis; signoff size |
+| Size | about 95,000 cells at 16 contexts (corrected from 48,000 and then 74,000, ceiling 96,000), 14 SRAM macros | 94,763 cells, 1,237 under the ceiling, and 30,566 flops in the synthesis of the present RTL (ninth closure run), 14 macros; 74,488 (signoff size) on the seventh closure run's RTL | synthesis; signoff size |
 | Scan | 16 chains, shift at 100 MHz | present RTL: 15 `clk` chains of 2,030 or 2,031 flops and one `axil_clk` chain of 104, which shift in simulation of the placed netlist (CI); seventh closure run: 1,576 or 1,577 and 104, shifting in simulation of the routed netlist | `make check-floorplan` and `make scan-sim` in CI; `make scan-sim` on the routed database |
 | Clock trees | both clocks at one mean latency | routed `clk`: 388.2 ps mean insertion at SS, skew 57.6 ps; `axil_clk` mean +6.0, -9.7 and -19.4 ps from `clk` at SS, TT and FF; clock slew at most 41.1 ps | clock report of the final database; signoff clocks |
 | Electrical | Liberty's slew and capacitance limits | passes: no pin over at any corner, worst slew 0.3189 ns at SS (limit 0.32) | signoff electrical |
@@ -96,7 +96,7 @@ Open:
   head, and with mixed long packets the entries fill with words read ahead while the FIFO has room (specification
   section Data path, design review RA-1, run record "Ingress reads ahead"). Two changes tried for it did no better.
 - The layout of the present RTL: the ninth closure run (run record "Ninth closure run") has not finished, so no
-  routed, timing or sign-off figure exists for it. Its floorplan measures 62.84% in the frozen core.
+  routed, timing or sign-off figure exists for it. Its floorplan measures 62.76% in the frozen core.
 - The die area: the seventh closure run's die is 65,241 um2 against the goal of at most 65,112. The eighth closure run
   laid out the frozen core (die 65,111 um2) through the hold ECO on the RTL of commit 6ce95ad, but its sign-off has
   not run, and on its database the flow read hold at FF -3.2 ps on three `axil_clk` to `clk` paths of the control
