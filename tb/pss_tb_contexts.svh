@@ -527,7 +527,7 @@
   // packed words wait in the word entries beside the words read ahead. The releases in between last a
   // multiple of eight cycles, so that the last word to be read ahead often becomes readable only when the
   // FIFO is full. Packets whose last word has a single beat complete two words in a row, so that a word can
-  // be waiting in an entry when the FIFO fills and the next word starts.
+  // be waiting in an entry when the FIFO fills and the next word starts. Each pipe then fills alone.
   function automatic int held_off_length(input int round);
     case (round)
       0: return 4096;
@@ -561,6 +561,38 @@
       end
       set_ready_mode(0);
       wait_egress_idle(16, 4000, "egress held off");
+    end
+
+    // one pipe at a time
+    for (int p = 0; p < PIPES; p++) begin
+      single_words_released(p, 500);
+    end
+  endtask
+
+  // SINGLE WORDS RELEASED
+  // One pipe fills behind the held egress, which then takes a single word at a time. Whenever the word
+  // taken was read ahead, the word written into the FIFO after it is the next to be read ahead, while
+  // nearly every entry is in use, and a last word of one beat can start another word in the same cycle.
+  task automatic single_words_released(input int pipe, input int count);
+    set_ready_mode(2);
+    feed_held_pipe(pipe, 400);
+    repeat (count) begin
+      set_ready_mode(0);
+      feed_held_pipe(pipe, 1);
+      set_ready_mode(2);
+      feed_held_pipe(pipe, random_range(4, 10));
+    end
+    set_ready_mode(0);
+    wait_egress_idle(16, 4000, "single words released");
+  endtask
+
+  task automatic feed_held_pipe(input int pipe, input int count);
+    repeat (count) begin
+      if (pipe_queue[pipe].size() < 2) begin
+        void'(send_packet(pipe, 16'(16'h0640 + 16 * pipe + random_range(0, 3)), 8'(random32()),
+                          64 * random_range(8, 12) + random_range(1, 16)));
+      end
+      @(posedge clk);
     end
   endtask
 
