@@ -340,3 +340,19 @@ Runs
      - not run
      - not run
      - floorplan 62.74%
+   * - ninth closure run, third attempt on commit d01f9d9, stopped in detailed placement (route-closure-9)
+     - detailed placement, first repair pass
+     - -249.2
+     - -69.2
+     - not run
+     - not run
+     - not run
+     - floorplan 62.84%
+   * - ninth closure run, fourth attempt on commit 4040e19 (route-closure-9)
+     - detailed placement, both repair passes
+     - -98.5
+     - -143.8
+     - not run
+     - not run
+     - not run
+     - 39,262 placed (65% of the core with macros)

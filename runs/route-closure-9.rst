@@ -66,3 +66,56 @@ run in the second repair pass. The bench figures are those of commit d01f9d9.
 Fourth attempt, commit 4040e19
 ------------------------------
 
+Synthesis counted 94,763 cells and 30,566 flops, and the floorplan measured 62.76%. Detailed placement ran both
+repair passes (55 min) and saved its database:
+
+.. code-block:: text
+
+   Iter | Removed | Resized | Inserted | Cloned | Pin   | Area  | WNS      | StTNS     | EnTNS      | Viol  | Worst
+      0*|       0 |       0 |        0 |      0 |     0 | +0.0% | -662.243 | -114253.3 | -2377395.2 | 17603 | u_egress.pipe[3].match_stage.compare_slot1[2]/D
+   final|      20 |    2465 |      118 |      8 |    79 | +0.1% | -154.665 |  -25938.8 |  -417246.0 |  8734 | g_ingress[1].u_ingress.u_buffer.g_entry[5].top[0]/D
+   final|      73 |    1641 |      182 |     12 |   132 | +0.1% |  -99.470 |   -7311.3 |  -150324.2 |  3421 | g_ingress[0].u_ingress.u_buffer.packed_order[69]/D
+
+   Design area 39262 um^2 65% utilization.
+   worst slack max -98.45
+   tns max -143773.69
+
+The frozen RTL placed at -35.4 ps and -4.2 ns with the same two passes (run record "Placement with a second repair
+pass"). A timing session on the placed database with placement parasitics counts 3,003 failing endpoints. The worst
+of each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Worst (ps)
+   * - ingress entry order (``packed_order``)
+     - 323
+     - -98.5
+   * - ingress head register data
+     - 939
+     - -86.3
+   * - ingress descriptor stages (``words_complete``, ``fixed``, ``wraps``, slot 0)
+     - 1,227
+     - -86.2
+   * - FIFO macro addresses
+     - 41
+     - -80.9
+   * - ingress port ready, full flag, FIFO count, write address, entry count
+     - 76
+     - -79.5
+   * - egress early match, context counts
+     - 68
+     - -79.2
+   * - hold unit free count
+     - 4
+     - -75.7
+
+The groups that the reads ahead did not touch, the descriptor stages, the early match and the free count, also lose
+about 40 ps against the frozen RTL's placement, so part of the loss comes from the denser core (62.76% before
+placement against 56%) and not from the new logic alone. The placement is below (``flow/image.tcl`` on the placed
+database):
+
+.. image:: route-closure-9-place.png
+

@@ -56,8 +56,8 @@ path report (`make sram-report`) gives the worst path that ends at or starts fro
 | Clock trees | both clocks at one mean latency | routed `clk`: 388.2 ps mean insertion at SS, skew 57.6 ps; `axil_clk` mean +6.0, -9.7 and -19.4 ps from `clk` at SS, TT and FF; clock slew at most 41.1 ps | clock report of the final database; signoff clocks |
 | Electrical | Liberty's slew and capacitance limits | passes: no pin over at any corner, worst slew 0.3189 ns at SS (limit 0.32) | signoff electrical |
 | Reset | no control output unknown after reset | none unknown after both resets and each alone (four-state run on the present RTL, 1,920 checks) | `make xcheck` |
-| Coverage | 90% of lines and branches | 100% of lines, 398 of 399 branches (the full-pipe choice of the cut-through set, which no longer rises) | signoff coverage, also in CI |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; both survivors change no port | signoff mutants, also in CI; `make formal` (run record "Surviving mutants in the end-marker path") |
+| Coverage | 90% of lines and branches | 100% of lines (979), 434 of 435 branches (the full-pipe choice of the cut-through set, which no longer rises), on the present RTL | signoff coverage, also in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 on the present RTL; the survivor in the end-marker path changes no port. A mutant that drops the entry budget of the reads ahead survived until the backpressure run held the egress off with each pipe alone | signoff mutants, also in CI; `make formal` (run record "Surviving mutants in the end-marker path") |
 
 ## Status
 
