@@ -481,5 +481,5 @@ Verification
 
 The handover ordering is a main job of this block, and two small Murphi models check it. One covers the handover
 messages, and the other covers the egress-head pipeline cycle by cycle. A Python reference model covers the whole
-block at transaction level and sized the gearbox word buffer. The self-checking testbench is written from the
+block at transaction level, the gearbox's reads ahead included. The self-checking testbench is written from the
 interface specification, and its runs give the three figures of the sign-off goals.
