@@ -348,11 +348,11 @@ Runs
      - not run
      - not run
      - floorplan 62.84%
-   * - ninth closure run, fourth attempt on commit 4040e19 (route-closure-9)
-     - detailed placement, both repair passes
-     - -98.5
-     - -143.8
-     - not run
+   * - ninth closure run, fourth attempt on commit 4040e19, stopped in global routing (route-closure-9)
+     - clock tree (placement -98.5 ps, TNS -143.8 ns)
+     - -85.1
+     - -83.1
+     - +3.3 ps at FF after 5,309 hold buffers
      - not run
      - not run
      - 39,262 placed (65% of the core with macros)

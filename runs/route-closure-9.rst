@@ -119,3 +119,25 @@ database):
 
 .. image:: route-closure-9-place.png
 
+The tree stage built both trees and began its setup repair at -235.8 ps with the clocks propagated, and its repair
+ended at -78.7 ps, TNS -12.9 ns, with 3,043 endpoints failing (the eighth closure run's tree stage ended at -37.1 ps,
+TNS -10.9 ns):
+
+.. code-block:: text
+
+   Iter | Removed | Resized | Inserted | Cloned | Pin   | Area  | WNS      | StTNS    | EnTNS     | Viol | Worst
+      0*|       0 |       0 |        0 |      0 |     0 | +0.0% | -235.813 | -26521.5 | -428526.7 | 6943 | u_egress.output_stage.quarter[0].output_gate.gate_group1/ENA
+   final|      15 |    2044 |       66 |      6 |    59 | +0.0% |  -78.703 | -12938.4 |  -82252.6 | 3043 | g_ingress[0].u_ingress.u_descriptors.g_stage[5].wraps[0]/D
+
+After the hold repair (5,309 hold buffers) the stage closed with these figures (eighth closure run: -37.1 ps, TNS
+-10.9 ns, hold +6.0 ps at FF, 5,439 hold buffers):
+
+.. code-block:: text
+
+   timing slow: setup WNS -85.1 ps, TNS -83135 ps, hold WNS 11.7 ps
+   timing fast: setup WNS 17.5 ps, TNS 0 ps, hold WNS 3.3 ps
+
+We stopped the run in global routing, so that the session could close. Routing, the ECO stages, the final stage
+and sign-off did not run on this RTL. Timing closure of the present RTL therefore remains open: its tree stage is
+about 48 ps and 72 ns of TNS behind the frozen RTL's, and the ECO stages of the earlier runs recovered about 40 ps.
+

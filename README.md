@@ -36,7 +36,7 @@ path report (`make sram-report`) gives the worst path that ends at or starts fro
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 943 ps with 28 ps uncertainty | seventh closure run (earlier RTL) passes: +5.0 ps at SS in function mode (on a path between flops), +84.9 ps at TT, +122.0 ps at FF, and in shift mode; the worst SRAM path at SS, +5.5 ps to a write-data pin, is an estimate (SRAM path report). The present RTL's placement reads -98.5 ps (ninth closure run, not routed) | signoff slack; ECO stage; `make sram-report`; placement stage |
+| Core clock, setup at SS, 0.63 V, 100 C | 943 ps with 28 ps uncertainty | seventh closure run (earlier RTL) passes: +5.0 ps at SS in function mode (on a path between flops), +84.9 ps at TT, +122.0 ps at FF, and in shift mode; the worst SRAM path at SS, +5.5 ps to a write-data pin, is an estimate (SRAM path report). The present RTL reads -98.5 ps placed and -85.1 ps after the tree (ninth closure run, not routed) | signoff slack; ECO stage; `make sram-report`; placement stage |
 | Hold | 8 ps uncertainty, met at SS and FF | passes: worst +0.2 ps at FF, an estimate, since the path ends at an address pin of a pipe FIFO SRAM (50 ps hold check at every corner, no derate); +13.8 ps at TT, +24.1 ps at SS, in both modes; worst SRAM paths +0.2 ps (FF), +24.1 ps (TT), +64.8 ps (SS) to a macro | signoff slack; hold ECO stage; `make sram-report` |
 | AXI4-Lite clock | 530 MHz (1886 ps), divide-by-two of the core clock | no `axil_clk` endpoint fails setup or hold at any corner | signoff slack, clocks |
 | Modes | function, and scan shift at 100 MHz on 16 chains with clock gating throughout | both modes timed at SS, TT and FF; both meet setup and hold | signoff slack |
@@ -98,8 +98,9 @@ Open:
 - Timing and layout of the present RTL: the ninth closure run (run record "Ninth closure run") has not finished,
   and no routed or sign-off figure exists for it. Its floorplan measures 62.76% in the frozen core, and its
   placement ends at -98.5 ps (TNS -143.8 ns, flow's estimate) against -35.4 ps for the frozen RTL with the same
-  repair. The units that the reads ahead did not touch lose about 40 ps as well, so the denser core accounts for part
-  of it. Whether the present RTL meets 943 ps after the tree, routing and the ECO stages is not known.
+  repair, and its tree stage at -85.1 ps (TNS -83.1 ns) against -37.1 ps in the eighth closure run. The units that
+  the reads ahead did not touch lose about 40 ps as well, so the denser core accounts for part of it. The run was
+  stopped in global routing. Whether the present RTL meets 943 ps after routing and the ECO stages is not known.
 - The die area: the seventh closure run's die is 65,241 um2 against the goal of at most 65,112. The eighth closure run
   laid out the frozen core (die 65,111 um2) through the hold ECO on the RTL of commit 6ce95ad, but its sign-off has
   not run, and on its database the flow read hold at FF -3.2 ps on three `axil_clk` to `clk` paths of the control
