@@ -348,7 +348,7 @@ Runs
      - not run
      - not run
      - floorplan 62.84%
-   * - ninth closure run, fourth attempt on commit 4040e19, stopped in global routing (route-closure-9)
+   * - ninth closure run, fourth attempt on commit 4040e19, stopped at the end of the tree stage (route-closure-9)
      - clock tree (placement -98.5 ps, TNS -143.8 ns)
      - -85.1
      - -83.1

@@ -137,7 +137,7 @@ After the hold repair (5,309 hold buffers) the stage closed with these figures (
    timing slow: setup WNS -85.1 ps, TNS -83135 ps, hold WNS 11.7 ps
    timing fast: setup WNS 17.5 ps, TNS 0 ps, hold WNS 3.3 ps
 
-We stopped the run in global routing, so that the session could close. Routing, the ECO stages, the final stage
-and sign-off did not run on this RTL. Timing closure of the present RTL therefore remains open: its tree stage is
+We stopped the run as the tree stage was finishing, so that the session could close, and make then deleted the
+stage's database. Routing, the ECO stages, the final stage and sign-off did not run on this RTL. Timing closure of the present RTL therefore remains open: its tree stage is
 about 48 ps and 72 ns of TNS behind the frozen RTL's, and the ECO stages of the earlier runs recovered about 40 ps.
 

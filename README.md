@@ -100,7 +100,7 @@ Open:
   placement ends at -98.5 ps (TNS -143.8 ns, flow's estimate) against -35.4 ps for the frozen RTL with the same
   repair, and its tree stage at -85.1 ps (TNS -83.1 ns) against -37.1 ps in the eighth closure run. The units that
   the reads ahead did not touch lose about 40 ps as well, so the denser core accounts for part of it. The run was
-  stopped in global routing. Whether the present RTL meets 943 ps after routing and the ECO stages is not known.
+  stopped at the end of the tree stage. Whether the present RTL meets 943 ps after routing and the ECO stages is not known.
 - The die area: the seventh closure run's die is 65,241 um2 against the goal of at most 65,112. The eighth closure run
   laid out the frozen core (die 65,111 um2) through the hold ECO on the RTL of commit 6ce95ad, but its sign-off has
   not run, and on its database the flow read hold at FF -3.2 ps on three `axil_clk` to `clk` paths of the control
