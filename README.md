@@ -37,7 +37,7 @@ path report (`make sram-report`) gives the worst path that ends at or starts fro
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C | 943 ps with 28 ps uncertainty | seventh closure run (earlier RTL) passes: +5.0 ps at SS in function mode (on a path between flops), +84.9 ps at TT, +122.0 ps at FF, and in shift mode; the worst SRAM path at SS, +5.5 ps to a write-data pin, is an estimate (SRAM path report). The present RTL reads -98.5 ps placed and -85.1 ps after the tree (ninth closure run, not routed) | signoff slack; ECO stage; `make sram-report`; placement stage |
-| Hold | 8 ps uncertainty, met at SS and FF | passes: worst +0.2 ps at FF, an estimate, since the path ends at an address pin of a pipe FIFO SRAM (50 ps hold check at every corner, no derate); +13.8 ps at TT, +24.1 ps at SS, in both modes; worst SRAM paths +0.2 ps (FF), +24.1 ps (TT), +64.8 ps (SS) to a macro | signoff slack; hold ECO stage; `make sram-report` |
+| Hold | 8 ps uncertainty, met at SS and FF | seventh closure run passes: worst +0.2 ps at FF, an estimate, since the path ends at an address pin of a pipe FIFO SRAM (50 ps hold check at every corner, no derate); +13.8 ps at TT, +24.1 ps at SS, in both modes; worst SRAM paths +0.2 ps (FF), +24.1 ps (TT), +64.8 ps (SS) to a macro. The present RTL reads +3.3 ps at FF after the tree (ninth closure run) | signoff slack; hold ECO stage; `make sram-report`; tree stage |
 | AXI4-Lite clock | 530 MHz (1886 ps), divide-by-two of the core clock | no `axil_clk` endpoint fails setup or hold at any corner | signoff slack, clocks |
 | Modes | function, and scan shift at 100 MHz on 16 chains with clock gating throughout | both modes timed at SS, TT and FF; both meet setup and hold | signoff slack |
 | Input and output delay | ingress 380 ps, egress 470 ps, AXI4-Lite 940 ps | setup and hold pass on the port paths; the `clk` port registers within 24.7 ps of their mean (limit 47.15 ps, at SS), the `axil_clk` ones within 8.6 ps (limit 94.3 ps) | signoff slack, clocks |
